@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reading the requirements
+and the plan and working concrete cases through them. A second reading of the
+plan gave five more cases (R1 to R5). Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Bench runs are named by their plusargs (``+test=NAME``).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1, L2
+     - A request that named only the slot passed every check while slot 4
+       still held strip 68 and strip 100 was in the strip buffer, so pixels of
+       the wrong strip left with pix_error low. A slot also counted as written
+       only while its directory was written.
+     - high
+     - req_strip is 8 bits. The slot is bits 4:0 and the tag bits 7:5, and
+       both the slot table and the entry hold the tag. A slot is unavailable
+       from the first pixel of its new strip until its last entry is written.
+     - Murphi model (messages and pipeline), bench ``strips``
+   * - O2
+     - Pixel 0's absolute value set the plane count, so a flat tile of value
+       200 took 8 words and smooth frames kept about 18 strips.
+     - medium
+     - Pixel 0 is kept in the directory entry and k is taken over pixels 1 to
+       63. A flat tile takes no words.
+     - reference model selftest, codec unit tests, bench ``tiles``
+   * - L1
+     - At 640 pixels a line, compressing 128 tiles overflowed the FIFO, and
+       compressing 80 left stale entries that could pass after the lap bits
+       wrapped.
+     - high
+     - The slot table keeps each strip's tile count. Only those tiles are
+       compressed, and a request at or beyond the count is rejected.
+     - bench ``narrow``, workload overflow figure
+   * - L3
+     - A reset of one domain alone cleared one FIFO pointer, so the other side
+       read codes never written or saw 25 entries in a 16-entry FIFO.
+     - medium
+     - Either reset clears both halves, each released by its own
+       synchronizer. Frame and line markers travel with the pixels, and the
+       strip writer drops pixels until the next frame start.
+     - bench ``reset_core``, ``reset_sensor``, ``reset_ring``
+   * - L4
+     - BIST during the workload cut a fetch short and left every directory
+       word at 0, which read as a flat tile at address 0 for 32 strips.
+     - medium
+     - BIST drains the core first, holds the enables low around the A_BIST_EN
+       change, and on exit marks every slot unavailable and restarts the ring.
+     - bench ``bist``
+   * - L5
+     - An asynchronous rst_n could cut a req_clk pulse short.
+     - low
+     - The divider is cleared synchronously by a synchronized reset.
+     - bench req_clk pulse checker in every run
+   * - B1
+     - Counted edge by edge, the read pipeline took 21 cycles against a limit
+       of 20.
+     - high
+     - No register in the crossbar, the check loads the bank port's input
+       register, read data goes straight into the fetch slot and pixel 0 comes
+       from the entry.
+     - bench ``latency`` (read_latency_cycles)
+   * - B2
+     - The forwarded clock outputs missed hold by about 0.5 ns because the
+       output pad rises slower than it falls.
+     - medium
+     - The forwarding gate sits beside the pixel pads, and each pix_* and
+       req_ready path carries at least 0.65 ns at the fast corner.
+     - sign-off output_hold items in every mode at both corners
+   * - B3
+     - A stacked via on every bank supply stripe blocked about 60% of the
+       Metal5 rows over each bank.
+     - medium
+     - Stacks go on the same third of each net's stripes at every strap.
+     - floorplan check (blocked Metal5 rows per bank), routing and IR runs
+   * - B4
+     - Macro hold was budgeted at the wrong corner.
+     - low
+     - Hold padding into the macros is budgeted at 1.1 ns at the slow corner
+       and checked at both corners.
+     - sign-off hold items at both corners
+   * - R1
+     - With slots taken from the frame's strip number, frames of 40 strips
+       made strip 32 unavailable while the ring still held it. After a change
+       to 16-strip frames, slots 16 to 31 kept old strips whose lap bits
+       matched again after four laps, so a late request returned newer words.
+     - high
+     - The strip number is an 8-bit counter that runs across frames, and
+       slot and tag come from it. STRIPS gives each frame's first strip.
+     - bench ``strips`` (40-strip frames), Murphi pipeline model
+   * - R2
+     - A parallel march of all 14 macros drew about 26 times the SRAM current
+       of the workload, outside what IR and current density were checked for.
+     - medium
+     - The march takes one macro at a time, with A_BIST_MEN low on the others.
+     - bench ``bist``, IR with BIST activity
+   * - R3
+     - sen_rst_n asynchronously cleared clk flops that feed a running strip
+       writer, so one flop could see a buffer handover and another not.
+     - medium
+     - sen_rst_n is synchronized into clk on both edges and clears the FIFO
+       read half and the strip writer synchronously. The write pointer takes
+       three stages and the reset two, so the clear lands first. Minimum pulse
+       width is four periods.
+     - bench ``reset_sensor``, pixel FIFO unit test
+   * - R4
+     - A frame of 494 lines left its last 6 lines in the strip buffer with no
+       end of frame to close the strip.
+     - medium
+     - The sensor port writes line-end and frame-end markers into the FIFO.
+       A frame end closes a partial strip, and its missing rows read as zero.
+     - bench ``tiles`` (frames of 20 lines), strip writer unit test
+   * - R5
+     - Capture paths between the sen_pclk and ring_clk flops and the clk flops
+       that they meet in test mode were never timed for hold.
+     - medium
+     - The shift mode leaves scan_en unconstrained, so shift and capture
+       paths on the merged clock are both timed at both corners.
+     - sign-off hold items of the shift mode

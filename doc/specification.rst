@@ -1,0 +1,506 @@
+Taranaki-TBUF specification
+===========================
+
+Taranaki-TBUF is a compressed image tile buffer for machine-vision cameras. It
+sits between an image sensor and a host FPGA. The sensor writes 8-bit mono
+pixels at up to 80 Mpixel/s. The chip cuts them into 8x8 tiles, compresses
+each tile losslessly and keeps the recent strips of eight lines in a 1 Mbit
+ring of SRAM banks. The host requests tiles in any order and receives the
+rebuilt pixels at one pixel per core clock. Both directions run at full rate at
+the same time.
+
+The chip is built flat in IHP SG13G2 with a pad ring of 69 pads. The core
+clock is 85.1 MHz (11.75 ns). This document is the specification of the RTL:
+formats, protocols, resets, test modes and the internal interfaces between
+units. The pins and registers seen by a user are tabled in
+:doc:`interface`, and the floorplan and budgets are in :doc:`floorplan`.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   sensor pads -> tbuf_sensor_port -> tbuf_pixel_fifo -> tbuf_strip_writer
+     -> strip buffer 0/1 -> tbuf_tile_former -> tbuf_compressor
+     -> tbuf_ring_writer -> tbuf_crossbar -> tbuf_bank_port x8 (ring)
+                         -> tbuf_directory (entries)
+   request pads -> tbuf_request_port -> tbuf_read_check (slot table,
+     directory, eviction guard) -> tbuf_read_fetch (READ_TILES slots)
+     -> tbuf_decompressor -> tbuf_pixel_out -> pixel pads
+
+A pixel is written once into a strip buffer, read once by the tile former and
+compressed into at most eight 64-bit words. Those words are written once into
+the ring and read once for every request of their tile.
+
+Units
+-----
+
+===================== ======================= ==================================================
+Module                Clock                   Function
+===================== ======================= ==================================================
+tbuf_sensor_port      sen_pclk                Pad registers and entry coding into the pixel FIFO
+tbuf_pixel_fifo       sen_pclk to clk         16-entry asynchronous FIFO, overflow count
+tbuf_strip_writer     clk                     Line packing, strip buffer handover, strip numbers
+tbuf_tile_former      clk                     Tile-order read of a full strip buffer
+tbuf_compressor       clk                     GAP prediction, residual map, bit planes
+tbuf_ring_writer      clk                     Ring write pointer, word queue, directory writes
+tbuf_directory        clk                     Four 1024x32 macros, reader-first arbiter
+tbuf_bank_arbiter     clk                     Reader-first grant per bank
+tbuf_crossbar         clk                     Write fan-out and AND-OR read return
+tbuf_bank_port        clk                     One 2048x64 bank, its registers and BIST collar
+tbuf_request_port     clk, req_clk phase      Request capture and req_ready
+tbuf_read_check       clk                     Slot table, directory lookup, rejection rules
+tbuf_read_fetch       clk                     READ_TILES tile slots of eight plane words
+tbuf_decompressor     clk                     Plane unpacking and one-cycle pixel rebuild
+tbuf_pixel_out        clk                     Output registers, pix_clk gate, scan-out muxes
+tbuf_reg_ring         ring_clk, clk           Serial register ring and its clock crossings
+tbuf_mbist            clk                     March test of all 14 macros, one at a time
+tbuf_clock_reset      all                     req_clk divider, reset synchronizers, test muxes
+===================== ======================= ==================================================
+
+The core is ``tbuf_core`` and the chip with its pads is ``tbuf_chip``. Kit
+cells are used only through wrappers: ``tbuf_sram_2048x64``,
+``tbuf_sram_1024x64``, ``tbuf_sram_1024x32``, ``tbuf_clock_gate``,
+``tbuf_clock_mux``, ``tbuf_sync`` and ``tbuf_test_mux``. The BIST collar of a
+macro is ``tbuf_bist_collar``.
+
+Sizing
+------
+
+``READ_TILES`` is the number of readout tiles in flight (2 to 4). The plan
+named 3. The value chosen after the first synthesis, and the cell counts that
+decided it, are recorded in the runs table (runs/README.rst). The readout rate
+of one pixel per cycle holds at every value from 2 to 4, because a tile is
+fetched in at most 15 cycles and rebuilt in 64.
+
+Clocks
+------
+
+========= ============================ ========== ===============================
+Clock     Source                       Period     Relation
+========= ============================ ========== ===============================
+clk       pad clk                      11.75 ns   core, all SRAMs
+req_clk   clk divided by 2, pad out    23.5 ns    phase of clk
+pix_clk   clk through a gate, pad out  11.75 ns   forwarded clk
+sen_pclk  pad sen_pclk                 12.5 ns    asynchronous
+ring_clk  pad ring_clk                 100 ns     asynchronous
+========= ============================ ========== ===============================
+
+The request clock divider is a single register that toggles on every clk edge
+and is cleared synchronously by the core reset (``rst_n`` through a two-stage
+synchronizer that synchronizes both edges). A synchronous clear lets a high
+phase of req_clk always last a full clk period, so the host never sees a runt
+pulse. The request phase ``req_phase`` is high in the clk cycle that ends with
+the edge at which req_clk rises. The request port loads its registers and
+updates req_ready only at such edges.
+
+pix_clk is clk through an integrated clock gate beside the pixel pads. Its
+enable is ``~test_mode``, so pix_clk stops low during scan test.
+
+Resets
+------
+
+Each clock domain has its own reset pad. Each reset is asserted asynchronously
+and released through a two-stage synchronizer of its own domain, unless stated
+otherwise below. A reset pulse must last at least four periods of every
+running clock of the domains it resets.
+
+========== =============================================================================
+Reset      Effect
+========== =============================================================================
+rst_n      Resets every clk register: slot table (every slot unavailable), ring write
+           pointer (0), strip number (0), fetch slots, BIST results, status snapshot.
+           Resets both halves of the pixel FIFO (the write half asynchronously, released
+           by its own sen_pclk synchronizer). req_ready is low and req_clk is held low
+           while it is asserted. The strip writer drops pixels until the next frame start.
+           Ring registers keep their values. Status reads return 0 while the core is in
+           reset.
+sen_rst_n  Resets the sensor port and the FIFO write half asynchronously (released by the
+           sen_pclk synchronizer). In the clk domain it is synchronized on both edges and
+           clears the FIFO read half and the strip writer's fill state synchronously. The
+           strip being filled is abandoned: its slot stays unavailable until its number is
+           used again. Strip numbering continues. Strips already in the strip buffers are
+           still compressed. The overflow count is cleared.
+ring_rst_n Resets the ring node and the CONTROL register to its reset value. Frames are
+           ignored and ring_sdo is low while it is asserted. The core and the sensor side
+           keep running, and a BIST in progress completes.
+========== =============================================================================
+
+The read half of the FIFO synchronizes the write pointer through three stages,
+while the sensor reset reaches the clk domain through two. The synchronous
+clear of the read half therefore never lands later than the first edge at which
+a write pointer cleared by sen_rst_n can be used. This closes the hazard in
+which an asynchronous clear of the read half changed flops that feed a running
+strip writer inside its setup window.
+
+Pixel FIFO entries
+------------------
+
+Each FIFO entry has 10 bits: ``kind[1:0]`` and ``data[7:0]``.
+
+===== ================================================================
+kind  Meaning
+===== ================================================================
+0     Pixel
+1     First pixel of a line
+2     First pixel of a frame (also the first of its line)
+3     End marker: ``data[0]`` = 0 is a line end, 1 a frame end
+===== ================================================================
+
+The sensor port registers sen_data, sen_fval and sen_lval at the pads. A pixel
+is valid when both registered strobes are high. A line end is written in the
+cycle after lval falls, and a frame end in the cycle after fval falls. When
+both fall in the same cycle, one frame end is written. A frame end also ends
+the line. At most one entry is written per sen_pclk cycle. An entry that finds
+the FIFO full is dropped and counts once in the overflow count, a 16-bit
+counter that saturates at 65535.
+
+Strips and strip buffers
+------------------------
+
+A strip is eight lines. The strip number is an 8-bit counter that runs across
+frames. It is 0 after rst_n or the end of BIST and advances by one each time a
+strip is started, that is, at the first pixel written into it. The slot of a
+strip is ``strip[4:0]`` and its tag is ``strip[7:5]``. Because the count runs
+across frames, the 30 most recent completed strips stay readable whatever the
+frame height.
+
+The strip writer packs eight pixels of a line into a 64-bit word (pixel at
+column ``8*c + i`` in bits ``8*i+7:8*i``) and writes it at word address
+``line*128 + c`` of the strip buffer being filled. A line ends at a line end,
+frame end or new line start. Its last word is written with the missing pixels
+as zero. Pixels past column 1023 are dropped. The strip writer keeps the
+number of words of each of the eight lines.
+
+A strip is complete after its eighth line ends, or when a frame end or a frame
+start closes it with one to seven lines. The strip buffer is then handed to
+the tile former with:
+
+* the strip number,
+* the number of lines (1 to 8),
+* the words of each line (0 to 128),
+* the tile count, the largest of the line word counts (1 to 128).
+
+The writer then fills the other strip buffer. If that buffer is still being
+read by the tile former, the writer stops taking FIFO entries until it is
+free, and the FIFO may overflow. After any reset, after the end of BIST, while
+CONTROL.capture is 0 and while a BIST drain is pending, the writer drops
+entries until the next frame start (kind 2) that it may take.
+
+The tile former reads tiles 0 to tile count - 1 of the full buffer. For tile
+``t`` it reads rows 0 to 7 at address ``row*128 + t``. A row at or beyond the
+number of lines, or a word at or beyond that row's word count, reads as zero.
+It passes one pixel per cycle to the compressor, in raster order inside the
+tile (pixel ``p = 8*row + col``). When the last tile has been read, the buffer
+is free again.
+
+Compression format
+------------------
+
+Pixel ``p`` of a tile lies at row ``r = p / 8`` and column ``c = p % 8``.
+Pixel 0 is stored in the directory entry and not predicted. Every other
+pixel has a prediction ``P`` from the pixels of its own tile:
+
+* row 0 (``r = 0``): ``P = W``;
+* column 0 (``c = 0``, ``r > 0``): ``P = N``;
+* otherwise the gradient-adjusted prediction below.
+
+The neighbours are ``W = x[r][c-1]``, ``N = x[r-1][c]``,
+``NW = x[r-1][c-1]``, and, with substitutes at the tile edges:
+
+================ ================================ =====================
+Neighbour        Value                            Substitute when
+================ ================================ =====================
+WW               ``x[r][c-2]``                    ``c = 1``: W
+NE               ``x[r-1][c+1]``                  ``c = 7``: N
+NN               ``x[r-2][c]``                    ``r = 1``: N
+NNE              ``x[r-2][c+1]``                  ``r = 1`` or ``c = 7``: NE
+================ ================================ =====================
+
+With ``dh = |W-WW| + |N-NW| + |N-NE|``,
+``dv = |W-NW| + |N-NN| + |NE-NNE|``, ``d = dv - dh`` and
+``S = 2W + 2N + NE - NW``, the prediction is:
+
+================= ==============================
+Condition         P
+================= ==============================
+``d > 80``        ``W``
+``d < -80``       ``N``
+``d > 32``        ``(S + 4W) >> 3``
+``d > 8``         ``(3S + 4W) >> 4``
+``d < -32``       ``(S + 4N) >> 3``
+``d < -8``        ``(3S + 4N) >> 4``
+otherwise         ``S >> 2``
+================= ==============================
+
+The rows are tried from the top. ``>>`` is an arithmetic shift (rounding
+toward minus infinity), and every result is clamped to 0 to 255. The blended
+forms are the usual halving and three-quarter blends written over ``S`` so
+that each is a single sum of W and terms known one cycle earlier.
+
+The residual is ``e = x - P`` (-255 to 255) and is mapped to
+``m = 2e`` for ``e >= 0`` and ``m = -2e - 1`` otherwise (0 to 510, 9 bits).
+``k`` is the bit width of the largest ``m`` over pixels 1 to 63 (0 when all
+are zero).
+
+* ``k`` from 0 to 8: the tile is stored as ``k`` words. Word ``j`` is plane
+  ``j`` of the residuals: bit ``p`` is bit ``j`` of ``m`` of pixel ``p``, and
+  bit 0 is zero.
+* ``k = 9``: the tile is stored raw as 8 words. Word ``j`` holds bit ``j`` of
+  every pixel, again with bit 0 zero.
+
+Words are written plane 0 first. The plane count stored in the directory is
+``k`` (9 for raw). A flat tile (all 64 pixels equal) has every residual zero,
+so it takes no words at any gray level. The decompressor inverts the map
+(``e = m/2`` for even ``m``, ``-(m+1)/2`` for odd ``m``) and rebuilds
+``x = P + e`` from the same predictions. The reference model
+(model/tbuf_model.py) implements this format and is the arbiter of any
+difference.
+
+Ring and directory
+------------------
+
+The ring holds 16384 words of 64 bits in eight banks of 2048. Word address
+``a`` (14 bits) lies in bank ``a[2:0]`` at row ``a[13:3]``, so consecutive
+words go to consecutive banks. The ring writer keeps a 16-bit write pointer
+``W``: a 14-bit address and two lap bits. ``W`` is the pointer of the next word
+to be assigned. It is 0 after rst_n and after BIST.
+
+The directory holds one 32-bit entry for each slot and tile, at index
+``slot*128 + tile`` over four 1024x32 macros (macro ``index[11:10]``, address
+``index[9:0]``).
+
+======= ======================================================================
+Bits    Field
+======= ======================================================================
+15:0    start pointer (word address in 13:0, lap bits in 15:14)
+19:16   plane count k (0 to 8, 9 for raw)
+27:20   pixel 0
+30:28   strip tag
+31      valid (1 when written)
+======= ======================================================================
+
+The ring writer takes a tile's words from the compressor, assigns them
+pointers ``W, W+1, ...`` and queues them (4 words) for the banks. A word waits
+in the queue while the reader holds its bank. The directory entry is written
+only after the tile's last word has left the queue. The slot is marked
+complete, with its tile count, when the strip's last entry has been written.
+
+Slot table and request checks
+-----------------------------
+
+The slot table in tbuf_read_check holds, for each of the 32 slots, a complete
+bit, the 3-bit tag and the tile count (1 to 128). It is cleared (no slot
+complete) by rst_n and at the end of BIST. A slot becomes unavailable when the
+strip writer starts a strip with that slot, and complete again, with the new
+tag and tile count, when that strip's last directory entry is written. The
+strip being filled and the strip being compressed are therefore never
+readable, and the 30 most recent completed strips are.
+
+A request names ``req_strip[7:0]`` and ``req_tile[6:0]``. It is rejected when
+any of these holds:
+
+1. the slot ``req_strip[4:0]`` is not complete;
+2. the slot's tag differs from ``req_strip[7:5]``;
+3. ``req_tile`` is at or beyond the slot's tile count;
+4. the entry is not valid, or its tag differs from ``req_strip[7:5]``;
+5. the eviction guard fails: ``(W - start) mod 65536 > 16384 - 32``, with
+   ``W`` the write pointer at the check.
+
+The guard margin of 32 words covers every word the writer can assign between
+the check and the last bank read of the fetch (at most one word per cycle over
+12 cycles), with room to spare. A valid slot is never older than 32 strips of
+at most 1024 words, so the 16-bit distance is never ambiguous. The Murphi model
+of the protocol (model/murphi) checks that no word is overwritten before it is
+read, that no answer comes from another strip, that responses leave in order
+and that nothing deadlocks. Its size and what it leaves out are in
+model/murphi/README.rst.
+
+Readout
+-------
+
+An accepted request takes the next fetch slot in circular order. A request is
+accepted at a req_clk rising edge at which req_valid and req_ready are both
+high. Responses leave in request order. An accepted request that passes the
+checks is answered by exactly 64 beats with pix_valid high, pixel 0 first, in
+raster order. A rejected request is answered by one beat with pix_error high
+and pix_valid low. Beats of consecutive responses follow each other without a
+gap once their tiles are fetched. req_ready is high while a fetch slot is free
+and the core is neither in reset nor draining for BIST.
+
+The read pipeline, counted in clk edges from the edge that accepts the
+request (edge 0):
+
+===== ================================================================
+Edge  Action
+===== ================================================================
+0     Request registered; slot table read
+1     Directory macro samples the entry address
+2     Entry registered
+3     Checks and eviction guard registered, fetch starts
+4     Word 0 address in its bank port's input register
+5     Bank samples the address
+6     A_DOUT registered at the bank port
+7     Word 0 in the fetch slot, words 1 to 7 follow at 8 to 14
+15    Pixel 0 in the output register (first beat at the pads)
+===== ================================================================
+
+The first pixel leaves 15 cycles after the accepting edge, against a limit of
+20. The reader wins every bank and directory conflict, so this count does not
+depend on the writer. The testbench measures it (FIGURE read_latency_cycles).
+
+The decompressor rebuilds one pixel per cycle. Each prediction needs the pixel
+rebuilt in the cycle before (the west neighbour), so the rebuild is a
+one-cycle loop. Every term without W (``|N-NW|``, ``|N-NE|``, ``|N-NN|``,
+``|NE-NNE|``, ``2N + NE - NW`` and the candidate sums) is computed a cycle
+ahead, so only ``|W-WW|``, ``|W-NW|``, the threshold compares, the candidate
+adds with W, the clamp, the residual add and the final select remain in the
+loop.
+
+Register ring
+-------------
+
+The register ring is a serial link on ring_clk. ring_sdi is sampled on the
+rising edge of ring_clk, and ring_sdo changes after the rising edge. The line
+idles at 0. A frame is 24 bits, most significant first:
+
+======== ===========================================
+Bits     Field
+======== ===========================================
+1        start bit (1)
+1        write (1) or read (0)
+6        register address
+16       data
+======== ===========================================
+
+The node repeats every bit on ring_sdo one ring_clk cycle after it was
+sampled, so frames pass through any further nodes in the chain. In a read
+frame, the node puts the register's value into the data field in place of the
+bits received. A write frame is repeated unchanged and writes the register
+after its last bit. A new frame may start in the cycle after the last data bit.
+An address with no register reads 0 and ignores writes.
+
+At each start bit the node asks the clk domain for a snapshot of the status
+registers, through a request and acknowledge pair of synchronized signals.
+The snapshot is taken in clk and held while the data field is sent. If the
+acknowledge has not returned by the first data bit (the core is in reset), a
+read of a status register returns 0. CONTROL lives in the ring domain and
+reaches clk through synchronizers. The register map is in :doc:`interface`.
+
+Memory BIST
+-----------
+
+Writing 1 to CONTROL.bist_start starts memory BIST, unless it is already
+running. Starting BIST erases every macro, so the core first drains:
+
+1. req_ready goes low at the next request phase. Requests already accepted are
+   answered as usual.
+2. The strip writer abandons the strip it is filling and drops entries. The
+   strips already in the strip buffers are compressed and written.
+3. When the read and write sides are idle, A_MEN and A_BIST_MEN are low on
+   every macro for one cycle, A_BIST_EN rises on every macro, and one more idle
+   cycle follows.
+4. The macros are marched one at a time, banks 0 to 7, strip buffers 0 and 1,
+   directory macros 0 to 3. Only the macro under test has A_BIST_MEN high.
+   Each collar compares read data locally and keeps a sticky fail bit.
+5. After an idle cycle A_BIST_EN falls on every macro, and one more idle
+   cycle follows.
+6. Every slot is marked unavailable, the ring pointer and strip number return
+   to 0, the strip writer waits for the next frame start, and req_ready rises
+   again. STATUS.bist_done is set and BIST_FAIL holds one bit per macro.
+
+The march is March C- with solid backgrounds: up w0; up r0 w1; up r1 w0;
+down r0 w1; down r1 w0; up r0. It takes 10 accesses per word, about 225,000
+cycles (2.6 ms) for all 14 macros. Marching one macro at a time keeps the SRAM
+current during BIST near that of the functional workload. A_BIST_CLK is driven
+by the same clock as A_CLK. A_DLY, A_BM and A_BIST_BM are tied high.
+
+Test mode
+---------
+
+With test_mode high, the test clock muxes put the sen_pclk and ring_clk
+registers on clk, the reset synchronizers pass their reset pins straight
+through, and the clock gates are enabled by scan_en. There are eight scan
+chains. Chain ``i`` is fed from sen_data[i] and ends on pix_data[i], through a
+test multiplexer in front of each pixel data pad that selects the chain's end
+when test_mode is high. The chains are stitched after placement, balanced to
+within one register, grouped by clock branch with a lockup latch where the
+group changes, and never end on the first stage of a synchronizer. In the
+RTL, the scan-out inputs of the test multiplexers are tied low.
+
+The shift mode is timed with test_mode held high and scan_en left free, so
+that both shift paths and capture paths are checked on the merged clock. A
+capture path from a register that runs on sen_pclk in functional mode to a
+clk register meets that register on the same edge through another branch of
+the tree, and needs a hold check that no functional mode gives.
+
+Internal interfaces
+-------------------
+
+All handshakes are valid and ready: a transfer happens at a clk edge where both
+are high. Unless stated otherwise, signals are registered at their source.
+
+Sensor side
+
+================ ===== ======================================================
+Signal           Bits  Meaning
+================ ===== ======================================================
+fifo_write       1     sen_pclk: write an entry
+fifo_entry       10    sen_pclk: ``{kind, data}``
+fifo_valid       1     clk: the read half holds an entry (show-ahead)
+fifo_data        10    clk: the entry at the head
+fifo_take        1     clk: the strip writer takes the head
+overflow_count   16    clk: synchronized Gray count, as binary
+================ ===== ======================================================
+
+Strip writer to read check and status
+
+================ ===== ======================================================
+strip_start      1     pulse: a strip was started
+strip_number     8     number of that strip (slot and tag)
+frame_first      8     number of the first strip of the current frame
+frame_active     1     between a frame start and its end
+================ ===== ======================================================
+
+Strip handover (strip writer to tile former): ``strip_full[b]`` is set by the
+writer and cleared by the tile former. The writer passes, per buffer,
+``strip_info[b]``: number (8), line count (4), line word counts (8 x 8) and
+tile count (8).
+
+Tile former to compressor: ``pixel_valid``, ``pixel_ready``, ``pixel`` (8),
+``pixel_index`` (6), ``tile_last`` (last tile of the strip), ``tile`` (7),
+``strip`` (8) and ``tile_count`` (8).
+
+Compressor to ring writer, one header per tile followed by its words:
+``tile_valid``, ``tile_ready``, ``tile_planes`` (4, k or 9), ``tile_pixel0``
+(8), ``tile`` (7), ``strip`` (8), ``tile_last``, ``tile_count`` (8);
+``word_valid``, ``word_ready``, ``word`` (64). The words of a tile follow its
+header, and the header of the next tile waits for them.
+
+Ring writer to banks (through the arbiter and crossbar): ``write_valid``,
+``write_ready`` (low while the reader holds the bank), ``write_address`` (14),
+``write_data`` (64). To the directory: ``entry_write``, ``entry_grant``,
+``entry_index`` (12), ``entry`` (32). To the read check: ``write_pointer``
+(16), ``strip_done`` pulse with ``done_slot`` (5), ``done_tag`` (3),
+``done_tiles`` (8).
+
+Read check to read fetch: ``check_valid``, ``check_slot`` (fetch slot),
+``check_accept``, ``check_start`` (16), ``check_planes`` (4),
+``check_pixel0`` (8).
+
+Read fetch to banks: ``read_valid``, ``read_address`` (14). Read data returns
+on ``read_data`` (64), the OR of every bank port's read register gated by its
+own read flag, three edges after ``read_valid``.
+
+Read fetch to decompressor: per fetch slot, ``slot_ready``, ``slot_error``,
+``slot_planes``, ``slot_pixel0`` and ``slot_words`` (8 x 64), with
+``slot_release`` back from the decompressor.
+
+Decompressor to pixel out: ``beat_valid``, ``beat_error``, ``beat_pixel``
+(8), registered in tbuf_pixel_out at the pads.
+
+Memory BIST to collars: ``bist_en`` (to every macro's A_BIST_EN),
+``bist_select`` (4), ``bist_write``, ``bist_read``, ``bist_address`` (11),
+``bist_data`` (1, replicated over the word), ``bist_expect`` (1),
+``bist_compare``; from each collar ``bist_fail``. The collar registers the
+command when selected and compares A_DOUT two edges later.
