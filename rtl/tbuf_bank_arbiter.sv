@@ -1,0 +1,20 @@
+// Bank arbiter
+
+module tbuf_bank_arbiter (
+  input  logic       read_valid,
+  input  logic [2:0] read_bank,
+  input  logic       write_valid,
+  input  logic [2:0] write_bank,
+  output logic       write_ready,
+  output logic [7:0] bank_read_select,
+  output logic [7:0] bank_write_select
+);
+
+  // Give the bank to the reader on a conflict
+  assign write_ready = !(read_valid && (read_bank == write_bank));
+
+  // Decode the selects
+  assign bank_read_select  = 8'(read_valid) << read_bank;
+  assign bank_write_select = 8'(write_valid && write_ready) << write_bank;
+
+endmodule
