@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+# Unit tests of the tile former, the compressor and the decompressor
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/codec
+rtl=$root/rtl
+here=$root/tests/unit
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+mkdir -p "$build"
+cd "$root"
+passed=0
+failed=0
+
+record() {
+  if [ "$1" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $2"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $2"
+  fi
+}
+
+# Write the vectors from the reference model
+echo "== vectors"
+python3 "$here/codec_vectors.py" "$build/vectors"
+record $? "vectors"
+
+# Keep lint quiet on the kit's own files
+waiver=$build/kit.vlt
+printf '`verilator_config\nlint_off -file "%s/*"\n' "$cells" > "$waiver"
+kit_files=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
+units=(tbuf_tile_former tbuf_compressor tbuf_decompressor)
+unit_files=("$rtl/tbuf_tile_former.sv" "$rtl/tbuf_compressor.sv" "$rtl/tbuf_decompressor.sv"
+            "$rtl/tbuf_clock_gate.sv")
+
+echo "== lint"
+for unit in "${units[@]}"; do
+  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN --timescale 1ns/1ps \
+    --top-module "$unit" "$waiver" "${unit_files[@]}" "${kit_files[@]}" \
+    > "$build/lint_$unit.log" 2>&1
+  record $? "lint $unit"
+done
+
+# Build one testbench
+compile() {
+  local name=$1
+  echo "build $name"
+  verilator --binary --timing --assert -j "$(nproc)" -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module "$name" --Mdir "$build/$name" -o sim \
+    "$here/$name.sv" "${unit_files[@]}" "${kit_files[@]}" > "$build/$name.build.log" 2>&1
+  record $? "build $name"
+}
+
+# Run one testbench; it passes when its closing line counts no failure
+run() {
+  local name=$1
+  shift
+  local tag=$name$*
+  tag=${tag//[^A-Za-z0-9_=]/_}
+  "$build/$name/sim" "$@" > "$build/$tag.log" 2>&1
+  local summary
+  summary=$(grep -E '^[a-z ]+: [0-9]+ passed, [0-9]+ failed$' "$build/$tag.log" | tail -n 1)
+  grep -E '^(FAIL|[a-z ]+: )' "$build/$tag.log" | sed 's/^/  /' | tail -n 8
+  [[ -n "$summary" && "$summary" == *" 0 failed" ]]
+  record $? "$name $*"
+}
+
+echo "== testbenches"
+compile tbuf_decompressor_tb
+compile tbuf_compressor_tb
+compile tbuf_tile_former_tb
+compile tbuf_codec_tb
+
+cases=tests/cases/tiles
+random=$build/vectors/random_tiles
+vectors=$build/vectors
+
+# Gap 0 has every slot fetched ahead and 1 spaces them; early 1 lands the
+# words one edge after head_valid
+run tbuf_decompressor_tb +tiles=$cases +gap=0
+run tbuf_decompressor_tb +tiles=$cases +gap=1 +errors=20 +seed=2
+run tbuf_decompressor_tb +tiles=$cases +gap=1 +early=1 +seed=5
+run tbuf_decompressor_tb +tiles=$random +gap=0 +seed=3
+run tbuf_decompressor_tb +tiles=$random +gap=1 +errors=10 +seed=4
+run tbuf_decompressor_tb +tiles=$random +gap=0 +early=1 +seed=6
+
+# Input 1 leaves gaps; output 1 and 2 hold the ring writer's side back
+run tbuf_compressor_tb +tiles=$cases +input=0 +output=0
+run tbuf_compressor_tb +tiles=$cases +input=1 +output=2 +seed=2
+run tbuf_compressor_tb +tiles=$random +input=0 +output=0
+run tbuf_compressor_tb +tiles=$random +input=1 +output=1 +seed=3
+run tbuf_compressor_tb +tiles=$random +input=0 +output=2 +seed=4
+
+# Fill 1 delays strips, 2 restarts the writer at buffer 0, 3 fills both at once
+run tbuf_tile_former_tb +vectors=$vectors +fill=0 +ready=0
+run tbuf_tile_former_tb +vectors=$vectors +fill=1 +ready=1 +seed=2
+run tbuf_tile_former_tb +vectors=$vectors +fill=2 +ready=1 +seed=3
+run tbuf_tile_former_tb +vectors=$vectors +fill=3 +ready=0
+
+# Run the three units as a chain, with the ring writer's side held back in 1
+run tbuf_codec_tb +vectors=$vectors +stall=0
+run tbuf_codec_tb +vectors=$vectors +stall=1 +seed=2
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
