@@ -378,7 +378,9 @@ sampled, so frames pass through any further nodes in the chain. In a read
 frame, the node puts the register's value into the data field in place of the
 bits received. A write frame is repeated unchanged and writes the register
 after its last bit. A new frame may start in the cycle after the last data bit.
-An address with no register reads 0 and ignores writes.
+An address with no register reads 0 and ignores writes. Every node
+answers every read, so a ring serves one Taranaki-TBUF, with any other
+devices on it only passing frames through.
 
 At each start bit the node asks the clk domain for a snapshot of the status
 registers, through a request and acknowledge pair of synchronized signals.
@@ -405,8 +407,8 @@ running. Starting BIST erases every macro, so the core first drains:
    Each collar compares read data locally and keeps a sticky fail bit.
 5. After an idle cycle A_BIST_EN falls on every macro, and one more idle
    cycle follows.
-6. Every slot is marked unavailable, the ring pointer and strip number return
-   to 0, the strip writer waits for the next frame start, and req_ready rises
+6. Every slot is marked unavailable, the ring pointer, the strip number and
+   the frame's first strip number return to 0, the strip writer waits for the next frame start, and req_ready rises
    again. STATUS.bist_done is set and BIST_FAIL holds one bit per macro.
 
 The march is March C- with solid backgrounds: up w0; up r0 w1; up r1 w0;
@@ -420,7 +422,8 @@ Test mode
 
 With test_mode high, the test clock muxes put the sen_pclk and ring_clk
 registers on clk, the reset synchronizers pass their reset pins straight
-through, and the clock gates are enabled by scan_en. There are eight scan
+through (the synchronous sensor clear follows sen_rst_n inverted), and the
+clock gates are enabled by scan_en. There are eight scan
 chains. Chain ``i`` is fed from sen_data[i] and ends on pix_data[i], through a
 test multiplexer in front of each pixel data pad that selects the chain's end
 when test_mode is high. The chains are stitched after placement, balanced to
@@ -484,23 +487,32 @@ Ring writer to banks (through the arbiter and crossbar): ``write_valid``,
 (16), ``strip_done`` pulse with ``done_slot`` (5), ``done_tag`` (3),
 ``done_tiles`` (8).
 
-Read check to read fetch: ``check_valid``, ``check_slot`` (fetch slot),
-``check_accept``, ``check_start`` (16), ``check_planes`` (4),
-``check_pixel0`` (8).
+Read check to read fetch: ``check_valid``, ``check_accept``,
+``check_start`` (16), ``check_planes`` (4) and ``check_pixel0`` (8). Results
+come in request order, and the read fetch keeps the order of its slots
+itself.
 
 Read fetch to banks: ``read_valid``, ``read_address`` (14). Read data returns
 on ``read_data`` (64), the OR of every bank port's read register gated by its
 own read flag, three edges after ``read_valid``.
 
-Read fetch to decompressor: per fetch slot, ``slot_ready``, ``slot_error``,
-``slot_planes``, ``slot_pixel0`` and ``slot_words`` (8 x 64), with
-``slot_release`` back from the decompressor.
+Read fetch to decompressor: the oldest slot, as ``head_valid``,
+``head_error``, ``head_planes``, ``head_pixel0`` and ``head_words``
+(8 x 64), with ``head_release`` back from the decompressor. head_valid rises
+at the edge at which the tile's last word is still one edge away, and the
+decompressor reads the words no earlier than the next cycle. head_release
+frees the slot and presents the next one in the following cycle. The first
+word's read is driven straight from the check register, so that its bank
+port loads at edge 4.
 
 Decompressor to pixel out: ``beat_valid``, ``beat_error``, ``beat_pixel``
 (8), registered in tbuf_pixel_out at the pads.
 
-Memory BIST to collars: ``bist_en`` (to every macro's A_BIST_EN),
+Memory BIST to collars: ``bist_mode`` (to every macro's A_BIST_EN),
 ``bist_select`` (4), ``bist_write``, ``bist_read``, ``bist_address`` (11),
-``bist_data`` (1, replicated over the word), ``bist_expect`` (1),
-``bist_compare``; from each collar ``bist_fail``. The collar registers the
-command when selected and compares A_DOUT two edges later.
+``bist_data`` (1, replicated over the word) and ``bist_expect`` (1); from each
+collar a sticky ``bist_fail``. The collar registers a selected command at
+edge n, the macro samples it at n+1, the read data is registered at n+2 and
+the compare is final at n+4. The fail bits clear when bist_mode rises.
+bist_start reaches clk as a one-ring_clk-cycle pulse that clk detects by its
+rising edge, so that a ring reset can never look like a new start.
