@@ -1,0 +1,152 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set scan_masters [dict values $scan_map]
+
+# Find the clock branch of a flop
+# The trace passes buffers, inverters and clock gates, and stops at a pad or
+# at a test clock mux, whose output is a branch of its own.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {$net eq "NULL"} { return none }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(s?lgcp|buf|inv|clkbuf|clkinv)} $master]} {
+      set input [expr {[string match *lgcp* $master] ? "CLK" : "A"}]
+      set net [[$inst findITerm $input] getNet]
+      continue
+    }
+    return [$inst getName]
+  }
+  return [$net getName]
+}
+
+# Group the scan flops by clock branch
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} { continue }
+  set branch [clock_branch [$inst findITerm CLK]]
+  dict lappend groups $branch $inst
+}
+set total 0
+dict for {branch members} $groups {
+  puts "clock branch $branch: [llength $members] flops"
+  incr total [llength $members]
+}
+
+# Order each group in a snake over bands of rows
+set band [expr {round(40.0 * $dbu)}]
+proc snake_key {inst band} {
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  list $row $along
+}
+set ordered {}
+foreach branch [lsort [dict keys $groups]] {
+  set keyed {}
+  foreach inst [dict get $groups $branch] {
+    lappend keyed [list {*}[snake_key $inst $band] $inst $branch]
+  }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lrange $item 2 3]
+  }
+}
+
+# Cut the order into chains that differ by one flop at most
+set base [expr {$total / $scan_chains}]
+set extra [expr {$total % $scan_chains}]
+set start 0
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set members [lrange $ordered $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # Never end a chain on the first stage of a synchronizer
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    set name [string map {\\ ""} [[lindex $members $index 0] getName]]
+    if {![regexp {sync_stage\[0\]} $name]} { break }
+  }
+  if {$index != $last} {
+    set tail [lindex $members $index]
+    set members [lreplace $members $index $index]
+    lappend members $tail
+  }
+  lappend chains $members
+}
+
+# Make a net on a pin that has none
+proc pin_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Tie the lockup latches' resets high
+set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie]
+set reset_high [odb::dbNet_create $block scan_lockup_reset]
+[$tie_high findITerm L_HI] connect $reset_high
+
+# Stitch each chain from its sensor data pad to its pixel data mux
+# A lockup latch, open while the clock of the flop before it is low, holds
+# the shifted bit where the chain moves to another clock branch.
+set latches 0
+set scan_muxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_pixel_out/g_scan\[(\d)\]\.u_mux/u_mux$} [string map {\\ ""} [$inst getName]] -> index]} {
+    lappend scan_muxes [list $index $inst]
+  }
+}
+set scan_muxes [lsort -integer -index 0 $scan_muxes]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set scan_in [[[$block findInst u_pad_sen_data_$chain] findITerm p2c] getNet]
+  set previous $scan_in
+  set previous_branch ""
+  foreach member [lindex $chains $chain] {
+    lassign $member inst branch
+    if {$previous_branch ne "" && $branch ne $previous_branch} {
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] scan_lockup_$latches]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm RESET_B] connect $reset_high
+      set previous [pin_net [$latch findITerm Q] scan_lockup_q_$latches]
+      lassign [$previous_inst getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      incr latches
+    }
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [pin_net [$inst findITerm Q] "[$inst getName]__scan_q"]
+    set previous_inst $inst
+    set previous_branch $branch
+  }
+  lassign [lindex $scan_muxes $chain] index mux
+  if {$index != $chain} { error "no scan output mux for chain $chain" }
+  set test_input [$mux findITerm A1]
+  $test_input disconnect
+  $test_input connect $previous
+  puts "chain $chain: [llength [lindex $chains $chain]] flops, ends on [$previous_inst getName]"
+}
+puts "stitched $total flops into $scan_chains chains with $latches lockup latches"
+
+# Remove the scan data tie, which has no loads left
+set tie [$block findInst scan_tie]
+if {$tie ne "NULL"} {
+  odb::dbInst_destroy $tie
+}
+set tie_net [$block findNet scan_data_tie]
+if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 0} {
+  odb::dbNet_destroy $tie_net
+}

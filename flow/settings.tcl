@@ -1,0 +1,90 @@
+# Layout settings by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lef_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set io_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+set corner slow_1p08V_125C
+set lef_files [list \
+  $platform_dir/lef/sg13g2_tech.lef \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $platform_dir/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+  $platform_dir/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  $sram_lef_dir/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef]
+set lib_files [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $io_lib_dir/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $platform_dir/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $platform_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_lib_dir/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib]
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan
+# The die is the one size that synthesis at RTL freeze sets: the guide
+# (Floorplan, die and core) derives it from the cell area.
+set die_size 4150.0
+set utilization_target 52.0
+set utilization_tolerance 4.0
+set seal_ring_space 70.0
+set bond_pad_size 70.0
+set pad_height 180.0
+set pad_width 80.0
+set core_ring_space 80.0
+set site_width 0.48
+set row_height 3.78
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set route_layers Metal2-Metal5
+set grid_layers {TopMetal1 TopMetal2}
+set io_filler_cells {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Macros
+set bank_master RM_IHPSG13_1P_2048x64_c2_bm_bist
+set strip_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set directory_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+set bank_pattern {g_bank\[(\d)\]\.u_bank_port/u_sram/u_macro$}
+set strip_pattern {g_strip\[(\d)\]\.u_sram/u_macro$}
+set directory_pattern {u_directory/g_macro\[(\d)\]\.u_sram/u_macro$}
+set bank_south_space 100.0
+set bank_gap 20.0
+set strip_channel 60.0
+set strip_gap 20.0
+set directory_gap 20.0
+set macro_halo 20.0
+
+# Power grid
+set core_ring_width 10.0
+set core_ring_spacing 4.0
+set core_ring_offset 6.0
+set rail_width 0.44
+set mesh_width 6.0
+set mesh_pitch 100.0
+set mesh_offset 20.0
+set bank_strap_width 6.0
+set bank_strap_pitch 60.0
+set bank_stack_share 3
+set bank_stack_rows 2
+set bank_blocked_limit 20.0
+set small_strap_width 4.0
+set small_strap_pitch 40.0
+
+# Scan
+set scan_chains 8
+set scan_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable_pad u_pad_scan_en
+set lockup_latch sg13g2_dllrq_1
+
+# Placement
+set place_density 0.62
+set place_pad_cells 1
+set wns_goal -0.59
+set modes {func bist shift}
+set sdc_file constraints/tbuf.sdc
