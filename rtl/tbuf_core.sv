@@ -1,7 +1,7 @@
 // Tile buffer core
 
 module tbuf_core #(
-  parameter int READ_TILES = 3
+  parameter int READ_TILES = 4
 ) (
   input  logic       clk,
   input  logic       rst_n,
