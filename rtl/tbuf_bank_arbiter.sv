@@ -13,8 +13,12 @@ module tbuf_bank_arbiter (
   // Give the bank to the reader on a conflict
   assign write_ready = !(read_valid && (read_bank == write_bank));
 
-  // Decode the selects
-  assign bank_read_select  = 8'(read_valid) << read_bank;
-  assign bank_write_select = 8'(write_valid && write_ready) << write_bank;
+  // Decode the selects; compare per bank so an idle side's address never reaches them
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_read_select[bank]  = read_valid && (read_bank == 3'(bank));
+      bank_write_select[bank] = write_valid && write_ready && (write_bank == 3'(bank));
+    end
+  end
 
 endmodule

@@ -30,7 +30,7 @@ module tbuf_decompressor (
   assign head_release = (start && head_error) || (active && index == 6'd62);
 
   // Keep the rebuilt pixels, newest first; history[0] is W
-  logic [14:1][7:0] older;
+  logic [13:0][7:0] older;
   logic [14:0][7:0] history;
 
   assign history = {older, beat_pixel};
