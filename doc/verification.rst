@@ -1,0 +1,264 @@
+Taranaki-TBUF verification
+==========================
+
+The top-level testbench ``tbuf_tb`` drives Taranaki-TBUF only at its pins and
+checks every answer against a model of its own, written from
+:doc:`specification` and :doc:`interface`. It never looks inside the chip, so
+the same runs serve the RTL, the synthesized netlist and the routed netlist.
+Each run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Testbench
+---------
+
+The bench applies clk at the period given by ``+period_ns`` (11.75 ns by
+default), sen_pclk at 12.5 ns and ring_clk at 100 ns, with unrelated phases.
+test_mode and scan_en stay low. One process serves each interface:
+
+* The sensor process sends frames from a queue, with 8 pclk of blanking
+  between lines. It records every pixel of every frame that the chip takes,
+  and holds a new strip back until the strip buffer it needs is surely free,
+  which never happens at full rate.
+* The request process drives req_valid, req_strip and req_tile 5.9 ns after
+  each rising req_clk edge, and takes req_ready as it was before the edge.
+  Requests are accepted only where both were high.
+* The answer checker samples the pixel port on the falling clk edge and
+  matches each beat against the oldest accepted request.
+* The ring process sends one 24-bit frame at a time and collects the frame
+  that comes back on ring_sdo.
+
+The model numbers strips across frames from 0 after rst_n or BIST, computes
+the plane count ``k`` of every tile from the compression format on its own,
+and from the word counts derives the ring pointer of every tile. With these it
+gives the outcome of each request at the moment it is accepted: pixels,
+rejection, or either of the two where the outcome depends on internal timing.
+Pixels are checked whenever they are returned. On 4000 tiles of every plane
+count, the model's plane counts agree with the reference model.
+
+The timing of the chip enters the model only as bounds:
+
+================================ ==============================================
+Event                            Bound in the model
+================================ ==============================================
+Strip complete, at the earliest  64 cycles a tile after the strip is closed
+Strip complete, at the latest    64 x 1.06 cycles a tile plus 340 cycles, from
+                                 60 cycles after the strip is closed or from
+                                 the end of the strip before, if later
+Slot taken by a new strip        1 us after the strip's first pixel is sent
+Ring write pointer               between the words of the strips surely
+                                 complete and those of the tiles that the tile
+                                 former can have read
+================================ ==============================================
+
+A request for a tile whose start lies more than 16352 words behind the lower
+bound of the pointer must be rejected, and one that lies within 16352 words of
+the upper bound must not be rejected for eviction. The 6% margin on the tile
+former still keeps up with the sensor at minimal blanking, so a chip slower
+than that overflows its FIFO in the workload run.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Fails when
+   * - Answer format
+     - An accepted request gets other than 64 pixel beats or one error beat,
+       or answers leave out of order
+   * - Pixels
+     - A returned pixel differs from the pixel sent, or is unknown
+   * - Outcome
+     - A request that the model calls readable is rejected, or pixels come
+       for one that it calls unreadable
+   * - pix_valid and pix_error
+     - Both are high in one beat
+   * - Answer progress
+     - 1500 cycles pass without a beat while a request is open
+   * - req_clk pulses
+     - A high or low phase is shorter than one clk period, also through rst_n
+   * - Known outputs
+     - req_clk, req_ready, pix_valid, pix_error or ring_sdo is unknown once
+       reset has acted
+   * - Core reset
+     - req_ready, req_clk or a beat is high from 4 cycles after rst_n falls,
+       or req_ready is not high 12 cycles after rst_n rises
+   * - Ring reset
+     - ring_sdo is not low during ring_rst_n
+   * - Watchdog
+     - A run takes more than 1.5 ms of simulated time (2.6 ms for evict, 4.5
+       ms for bist)
+
+Runs
+----
+
+Every run starts with all three resets asserted for 1.5 us. The findings are
+those of the design review (Findings).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Run
+     - What it checks
+     - Findings
+   * - workload
+     - Two frames of three strips of 1024-pixel noise at 80 Mpixel/s with
+       minimal blanking, read out at the same time with a request always
+       waiting. Prints ``readout_rate_pct`` (pixel beats per clk cycle from
+       the first to the last beat of the window), ``power_start_ns``,
+       ``power_end_ns`` and ``sensor_overflows`` from OVERFLOW. Any overflow
+       fails the run.
+     - L1
+   * - latency
+     - 24 requests one at a time, over tiles of every plane count, while the
+       writer is busy. Prints ``read_latency_cycles``, the worst count of clk
+       cycles from the accepting edge to the first pixel beat, and fails
+       above 20.
+     - B1
+   * - strips
+     - Frames of 40 strips of 24-pixel lines, so that strip numbers run
+       across frames. The strip being filled and the one being compressed are
+       rejected, and so are strips 32 or more back, strips with the right
+       slot and the wrong tag, and tiles at or beyond the tile count. Strips
+       of the previous frame are read. STRIPS and STATUS are read in and
+       between frames.
+     - O1, L2, R1
+   * - tiles
+     - Every tile of strips that hold flat tiles at 0, 1, 128, 200 and 255,
+       gradients, edges, checkerboards, noise (k = 9) and smooth images, and
+       a frame of 20 lines whose last strip of 4 lines reads zero below.
+       Tiles of a strip being compressed are rejected. The run fails if the
+       stimulus misses the plane counts 0 or 9 or any predictor branch.
+     - O2, R4
+   * - narrow
+     - Lines of 640 pixels (tile 79 is read, tiles 80 and 127 are rejected),
+       ragged lines whose widths are not multiples of 8, and a line of 1027
+       pixels whose pixels past column 1023 are dropped.
+     - L1
+   * - reset_core
+     - rst_n alone in mid-frame and mid-readout, asserted once while req_clk
+       is high and once while it is low. A request held across the reset goes
+       in at the first edge with req_ready high and is rejected. During
+       rst_n, STATUS, STRIPS and OVERFLOW read 0 while ID and CONTROL keep
+       their values, and CONTROL.capture = 0 survives the reset. The cut
+       frame is dropped, numbering restarts at 0, and entries left beyond a
+       narrower new strip are rejected.
+     - L3, L5
+   * - reset_sensor
+     - sen_rst_n alone in the third line of a strip. That strip stays
+       rejected and numbering goes on. A frame that starts in the first cycle
+       after the reset is taken or dropped as a whole, as STRIPS tells. Two
+       one-line strips then stall the writer so that the next frame
+       overflows. OVERFLOW counts, sen_rst_n clears it, and both buffered
+       strips are still compressed and read.
+     - L3, R3
+   * - reset_ring
+     - ring_rst_n alone in mid-frame, cutting a read frame. Nothing comes out
+       during the reset, a read of ID in the first cycle after it is taken or
+       ignored as a whole, CONTROL returns to 0x0001 and capture resumes. The
+       strips sent meanwhile are all read.
+     - L3
+   * - bist
+     - BIST started through the ring during pixel and request traffic.
+       req_ready falls within 1.5 us, accepted requests are answered, STATUS
+       shows bist_busy, and a second start and a ring reset midway change
+       nothing. BIST ends within 300000 cycles with bist_pass set and
+       BIST_FAIL = 0. Old strips are then rejected, and new strips numbered
+       from 0 read back.
+     - L4, R2
+   * - evict
+     - One frame of 17 noise strips of 1024 words laps the 16384-word ring
+       while requests fall well inside it (answered), near the boundary
+       (either outcome, and both must occur) and far past it (rejected).
+     - L1
+
+Running the bench
+-----------------
+
+``scripts/bench.sh`` builds the bench with Verilator in ``build/bench``
+around the RTL files listed in ``design.json``, with the kit's SRAM, pad and
+standard cell models, and runs every entry of the bench's plusargs with
+``+period_ns=11.75`` added last. It prints each run's time and figures and
+ends with ``N passed, M failed``. Logs are in ``build/bench/logs``.
+
+============== ==============================================================
+Option         Effect
+============== ==============================================================
+--only A,B     Runs only the named tests
+--four-state   Runs in the four-state simulator instead (see Team tools)
+--seed N       Seed for the four-state simulator
+--files        Writes the file list ``build/bench/rtl.f`` and stops
+============== ==============================================================
+
+The kit's pad models declare the pad as inout, which Verilator refuses on a
+top-level input, so the script gives each pad its direction in a copy under
+``build/bench``.
+
+Reset check in four states
+--------------------------
+
+``tools/reset_xcheck.sh`` runs the small bench ``tbuf_reset_tb`` in the
+four-state simulator. It asserts all three resets for 1 us, then watches
+req_clk, req_ready, pix_valid, pix_error and ring_sdo through one request and
+one ring read, and passes only on ``XCHECK PASS``. To see it fail, leave a
+reset unasserted with ``+skip_reset=rst_n``:
+
+.. code-block:: text
+
+   $ tools/reset_xcheck.sh +skip_reset=rst_n
+   XCHECK leaving rst_n unasserted
+   XCHECK 1010.5 ns: req_clk x req_ready x pix_valid x pix_error 0
+   XCHECK expected one error beat for the request, saw 0 beats
+   XCHECK FAIL: 1080 unknown samples
+   reset_xcheck: FAIL (exit 0, see build/bench/logs/reset_xcheck.log)
+
+With ``+skip_reset=sen_rst_n`` or ``+skip_reset=ring_rst_n`` the check still
+passes, because rst_n also clears the FIFO write half and ring_sdo repeats
+ring_sdi whatever the state of the node.
+
+Results
+-------
+
+On the RTL in Verilator every run passes, and all ten together take about
+19 s:
+
+============ ======== ==================================================
+Run          Time     Result
+============ ======== ==================================================
+workload     1.8 s    pass, readout_rate_pct 100, sensor_overflows 0
+latency      0.1 s    pass, read_latency_cycles 15
+strips       0.8 s    pass
+tiles        0.8 s    pass
+narrow       1.0 s    pass
+reset_core   0.5 s    pass
+reset_sensor 1.2 s    pass
+reset_ring   0.7 s    pass
+bist         7.0 s    pass, BIST done within 228426 cycles
+evict        4.2 s    pass, 44 boundary requests answered, 102 rejected
+============ ======== ==================================================
+
+The first pixel leaves 7 cycles plus one for each stored word after the
+accepting edge, and 6 cycles for a flat tile. Only raw tiles take the 15
+cycles that the specification gives for every tile.
+
+In the four-state simulator every run fails on unknown pixels (32 s for all
+ten runs), while the reset check passes. The first tiles read after reset
+return pixel 0 correctly and pixels 1 to 63 unknown:
+
+.. code-block:: text
+
+   ERROR 47258.5 ns: strip 0 tile 0 (k=9): 63 of 64 pixels unknown, the first is pixel 1
+   ERROR 48186.8 ns: strip 1 tile 5 (k=3): 63 of 64 pixels unknown, the first is pixel 1
+
+The ring banks' A_ADDR and A_MEN are unknown from reset until each bank's
+first read, because registers at the bank port's input are not reset. Every
+word written before that read goes to an unknown row. Two-state runs pass from
+any start state, including the gate-level runs from random starts.
+
+Not checked by the bench: scan shift and capture, pix_clk, the pin timing, a
+failing macro in BIST (the bench cannot reach the macros), and that the march
+takes one macro at a time (R2 is covered only by BIST completing in the
+expected time).

@@ -1,0 +1,705 @@
+// Test sequences
+
+  // Waiting
+
+  task automatic wait_until(realtime when);
+    if (when > $realtime) #(when - $realtime);
+  endtask
+
+  task automatic wait_open(int number);
+    while (m.find_record(number) < 0) @(negedge clk);
+  endtask
+
+  task automatic wait_closed(int number);
+    int r;
+    r = m.find_record(number);
+    while (r < 0 || m.rec_state[r] == ST_FILLING) begin
+      @(negedge clk);
+      r = m.find_record(number);
+    end
+  endtask
+
+  task automatic wait_done(int number);
+    int r;
+    wait_closed(number);
+    r = m.find_record(number);
+    wait_until(m.rec_done_max[r] + 100.0);
+  endtask
+
+  task automatic wait_lines(int number, int lines);
+    int r;
+    wait_open(number);
+    r = m.find_record(number);
+    while (m.rec_state[r] == ST_FILLING && m.rec_lines[r] < lines) @(negedge clk);
+  endtask
+
+  function automatic void require(int category, int count, string what);
+    if (cat_on_target[category] < count)
+      fail($sformatf("only %0d of %0d requests for %s met their intended outcome", cat_on_target[category], count, what));
+  endfunction
+
+  // Check the last completed strip number in STRIPS against what the model allows
+  task automatic check_strips(int first, string what);
+    int value, low, high;
+    realtime start;
+    start = $realtime;
+    low = -1;
+    for (int i = 0; i < m.rec_count; i++)
+      if (m.rec_epoch[i] == m.epoch && m.rec_state[i] == ST_CLOSED && m.rec_done_max[i] <= start) low = m.rec_number[i];
+    ring_read(REG_STRIPS, value);
+    high = -1;
+    for (int i = 0; i < m.rec_count; i++)
+      if (m.rec_epoch[i] == m.epoch && (m.rec_state[i] == ST_CLOSED || m.rec_state[i] == ST_MAYBE)) high = m.rec_number[i];
+    if (value < 0) return;
+    if (first >= 0 && (value >> 8) != first)
+      fail($sformatf("%s: STRIPS first strip of frame is %0d, expected %0d", what, value >> 8, first));
+    if (low >= 0 && ((value & 255) < low || (value & 255) > high))
+      fail($sformatf("%s: STRIPS last completed strip is %0d, expected %0d to %0d", what, value & 255, low, high));
+  endtask
+
+  // Request streams
+
+  function automatic bit pick_evict(output int strip, output int tile, output int category, output int intended);
+    int low, high, lo_target, hi_target, choice, n;
+    int cand_r [64];
+    int cand_t [64];
+    m.pointer_bounds($realtime, low, high);
+    choice = m.rand_below(10);
+    if (choice < 5 && low > GUARD) begin
+      lo_target = low - GUARD - 48;
+      hi_target = high - GUARD + 48;
+      category = CAT_NEAR;
+      intended = EITHER;
+    end else if (choice < 7 && low - GUARD > 600) begin
+      lo_target = -1000000;
+      hi_target = low - GUARD - 512;
+      category = CAT_FAR;
+      intended = REJECT;
+    end else begin
+      category = CAT_INSIDE;
+      intended = ACCEPT;
+      return m.pick_readable(strip, tile, 1024);
+    end
+    n = 0;
+    for (int r = 0; r < m.rec_count && n < 64; r++) begin
+      if (m.rec_epoch[r] != m.epoch || m.rec_state[r] != ST_CLOSED || $realtime < m.rec_done_max[r] + 200.0) continue;
+      for (int t = 0; t < m.rec_tiles[r] && n < 64; t++)
+        if (m.rec_start[r][t] >= lo_target && m.rec_start[r][t] <= hi_target) begin
+          cand_r[n] = r;
+          cand_t[n] = t;
+          n++;
+        end
+    end
+    if (n == 0) return 0;
+    choice = m.rand_below(n);
+    strip = m.rec_number[cand_r[choice]];
+    tile = cand_t[choice];
+    return 1;
+  endfunction
+
+  task automatic stream_loop();
+    int strip, tile, category, intended;
+    forever begin
+      @(negedge clk);
+      if (stream_mode == STREAM_OFF || stream_pause || core_in_reset || bist_active || issue_q.size() >= 2) continue;
+      if (stream_mode == STREAM_READY) begin
+        if (m.pick_readable(strip, tile, 2048)) issue(strip, tile, CAT_RANDOM, ACCEPT);
+        else repeat (16) @(negedge clk);
+      end else begin
+        if (pick_evict(strip, tile, category, intended)) issue(strip, tile, category, intended);
+        else repeat (16) @(negedge clk);
+      end
+    end
+  endtask
+
+  // Resets
+
+  task automatic power_on_reset();
+    longint start;
+    rst_n = 1'b0;
+    sen_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_cycle = cycle;
+    #700;
+    xcheck_core = 1;
+    xcheck_ring = 1;
+    #800;
+    @(posedge ring_clk);
+    #20;
+    ring_rst_n = 1'b1;
+    sen_rst_n = 1'b1;
+    #3.3;
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    start = cycle;
+    while (req_ready !== 1'b1 && cycle - start < 20) @(negedge clk);
+    if (req_ready !== 1'b1) fail("req_ready not high 20 cycles after reset");
+  endtask
+
+  task automatic core_reset_begin();
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_cycle = cycle;
+    m.new_epoch();
+    frame_taken = 0;
+    answer_q.delete();
+    beat = 0;
+    beat_bad = 0;
+    bist_state = 0;
+    bist_active = 0;
+  endtask
+
+  task automatic core_reset_end();
+    longint start;
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    start = cycle;
+    while (req_ready !== 1'b1 && cycle - start < 12) @(negedge clk);
+    if (req_ready !== 1'b1) fail("req_ready not high 12 cycles after rst_n ends");
+    else note($sformatf("req_ready high %0d cycles after rst_n ends", cycle - start));
+  endtask
+
+  task automatic sensor_reset_begin();
+    sen_rst_n = 1'b0;
+    sensor_abort = 1;
+    m.abandon_filling();
+    frame_taken = 0;
+  endtask
+
+  task automatic sensor_reset_end();
+    sensor_cycle();
+    sen_rst_n = 1'b1;
+    sensor_abort = 0;
+  endtask
+
+  // Pulse ring_rst_n, then give its synchronizer time to release the node,
+  // since a start bit before that is ignored
+  task automatic ring_reset_pulse(realtime length);
+    @(posedge ring_clk);
+    #20;
+    ring_rst_n = 1'b0;
+    #(length);
+    @(posedge ring_clk);
+    #20;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // Ending a run
+
+  task automatic end_run();
+    stream_mode = STREAM_OFF;
+    wait_answers();
+    $display("SUMMARY answers: %0d with pixels, %0d rejected; %0d request edges, %0d with req_ready",
+             answers_pixels, answers_errors, req_edges, ready_edges);
+    for (int i = 0; i < NCAT; i++)
+      if (cat_accepted[i] + cat_rejected[i] > 0)
+        $display("SUMMARY category %0d: %0d on target, %0d with pixels, %0d rejected",
+                 i, cat_on_target[i], cat_accepted[i], cat_rejected[i]);
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("ERRORS %0d", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Workload at full rate both ways
+
+  task automatic test_workload();
+    int value, rate;
+    frame(24, 1024, PAT_NOISE, 0, 0, 3 * 1032);
+    frame(24, 1024, PAT_NOISE, 0, 0, 3 * 1032);
+
+    // Read out completed strips as fast as the chip takes requests
+    wait_done(0);
+    stream_mode = STREAM_READY;
+    rate_armed = 1;
+    while (frames_finished < 2) @(negedge clk);
+    rate_stop = 1;
+    stream_mode = STREAM_OFF;
+    wait_answers();
+
+    rate = (rate_last > rate_first) ? int'(rate_beats * 100 / (rate_last - rate_first + 1)) : 0;
+    $display("FIGURE readout_rate_pct %0d", rate);
+    $display("FIGURE power_start_ns %0d", $rtoi(power_start));
+    $display("FIGURE power_end_ns %0d", $rtoi(power_end));
+    note($sformatf("readout window %0d cycles, %0d beats", rate_last - rate_first + 1, rate_beats));
+
+    ring_read(REG_OVERFLOW, value);
+    $display("FIGURE sensor_overflows %0d", value);
+    if (value != 0) fail($sformatf("sensor FIFO overflowed %0d times at full rate", value));
+
+    wait_done(5);
+    check_strips(3, "after the workload");
+    ring_expect(REG_STATUS, 16'h0037, 16'h0021, "STATUS after the workload");
+    ring_expect(REG_ID, 16'hffff, 16'h5442, "ID");
+  endtask
+
+  // Latency, one request at a time
+
+  task automatic test_latency();
+    frame(16, 128, PAT_MIX);
+    wait_done(1);
+
+    // Keep the writer busy meanwhile
+    frame(16, 512, PAT_NOISE);
+    for (int i = 0; i < 24; i++) begin
+      issue(i % 2, (i * 5) % 16, CAT_LATENCY, ACCEPT);
+      wait_answers();
+      repeat (m.rand_below(7)) @(negedge clk);
+    end
+    $display("FIGURE read_latency_cycles %0d", worst_latency);
+    require(CAT_LATENCY, 24, "latency");
+    if (worst_latency > 20) fail($sformatf("read latency %0d cycles, limit 20", worst_latency));
+    if (worst_latency != 15 || best_latency != 15)
+      note($sformatf("read latency %0d to %0d cycles, the specification gives 15", best_latency, worst_latency));
+  endtask
+
+  // Readable strips
+
+  task automatic test_strips();
+    int r;
+    frame(320, 24, PAT_MIX, 0, 0, 96);
+    frame(320, 24, PAT_MIX, 0, 0, 96);
+    frame(20, 24, PAT_MIX);
+    wait_done(0);
+    stream_mode = STREAM_READY;
+
+    // Request the strip being filled, then the one being compressed
+    wait_lines(12, 2);
+    issue(12, 0, CAT_FILLING, REJECT);
+    wait_closed(12);
+    issue_front(12, 1, CAT_COMPRESSING, REJECT);
+
+    // Go on into the second frame, numbered from 40
+    wait_open(45);
+    r = m.find_record(45);
+    wait_until(m.rec_sure_start[r]);
+    issue(45, 0, CAT_FILLING, REJECT);
+    issue(30, 1, CAT_PREV_FRAME, ACCEPT);
+    issue(39, 2, CAT_PREV_FRAME, ACCEPT);
+    issue(40, 0, CAT_RANDOM, ACCEPT);
+    issue(13, 0, CAT_OLD, REJECT);
+    issue(5, 2, CAT_OLD, REJECT);
+    issue(163, 0, CAT_WRONG_TAG, REJECT);
+    issue(99, 1, CAT_WRONG_TAG, REJECT);
+    issue(35, 3, CAT_BEYOND, REJECT);
+    issue(35, 127, CAT_BEYOND, REJECT);
+    issue(35, 2, CAT_LAST_TILE, ACCEPT);
+    wait_closed(46);
+    issue_front(46, 2, CAT_COMPRESSING, REJECT);
+    check_strips(40, "in the second frame");
+    ring_expect(REG_STATUS, 16'h0031, 16'h0031, "STATUS in a frame");
+
+    // Request old strips late in the second frame
+    wait_open(77);
+    r = m.find_record(77);
+    wait_until(m.rec_sure_start[r]);
+    issue(45, 1, CAT_OLD, REJECT);
+    issue(47, 1, CAT_RANDOM, ACCEPT);
+    issue(13, 2, CAT_OLD, REJECT);
+    issue(109, 0, CAT_WRONG_TAG, REJECT);
+
+    // Read the partial strip that ends the third frame
+    wait_done(82);
+    for (int t = 0; t < 3; t++) issue(82, t, CAT_LAST_TILE, ACCEPT);
+    issue(82, 3, CAT_BEYOND, REJECT);
+    issue(79, 0, CAT_PREV_FRAME, ACCEPT);
+    issue(80, 1, CAT_RANDOM, ACCEPT);
+    issue(18, 0, CAT_OLD, REJECT);
+    stream_mode = STREAM_OFF;
+    wait_answers();
+    check_strips(80, "after the third frame");
+    ring_expect(REG_STATUS, 16'h0031, 16'h0021, "STATUS between frames");
+
+    require(CAT_FILLING, 2, "the strip being filled");
+    require(CAT_COMPRESSING, 2, "the strip being compressed");
+    require(CAT_PREV_FRAME, 3, "strips of the previous frame");
+    require(CAT_OLD, 5, "strips older than 30");
+    require(CAT_WRONG_TAG, 3, "the right slot with the wrong tag");
+    require(CAT_BEYOND, 3, "tiles beyond the strip");
+    require(CAT_LAST_TILE, 4, "last tiles");
+  endtask
+
+  // Tile kinds
+
+  task automatic test_tiles();
+    int r;
+    frame(8, 1024, PAT_MIX);
+    frame(20, 256, PAT_MIX);
+    frame(8, 256, PAT_SMOOTH);
+
+    // Request a strip still being compressed
+    wait_closed(0);
+    r = m.find_record(0);
+    wait_until(m.rec_close[r] + 2000 * clk_period);
+    issue(0, 0, CAT_COMPRESSING, REJECT);
+    issue(0, 5, CAT_COMPRESSING, REJECT);
+    wait_until(m.rec_done_min[r] - 300 * clk_period);
+    issue(0, 0, CAT_COMPRESSING, REJECT);
+    issue(0, 100, CAT_COMPRESSING, REJECT);
+
+    // Read every tile of every strip
+    for (int n = 0; n < 5; n++) begin
+      wait_done(n);
+      r = m.find_record(n);
+      for (int t = 0; t < m.rec_tiles[r]; t++) issue(n, t, CAT_SWEEP, ACCEPT);
+      if (m.rec_tiles[r] < 128) issue(n, m.rec_tiles[r], CAT_BEYOND, REJECT);
+    end
+    wait_answers(40000);
+
+    $display("SUMMARY plane counts k=0..9: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+             m.plane_hits[0], m.plane_hits[1], m.plane_hits[2], m.plane_hits[3], m.plane_hits[4],
+             m.plane_hits[5], m.plane_hits[6], m.plane_hits[7], m.plane_hits[8], m.plane_hits[9]);
+    $display("SUMMARY predictor branches: %0d %0d %0d %0d %0d %0d %0d",
+             m.branch_hits[0], m.branch_hits[1], m.branch_hits[2], m.branch_hits[3], m.branch_hits[4],
+             m.branch_hits[5], m.branch_hits[6]);
+    r = m.find_record(3);
+    if (m.rec_lines[r] != 4) fail($sformatf("the last strip of a 20-line frame has %0d lines in the model", m.rec_lines[r]));
+    require(CAT_SWEEP, 128 + 3 * 32 + 32, "the tile sweep");
+    require(CAT_BEYOND, 4, "tiles beyond the strip");
+    require(CAT_COMPRESSING, 4, "a strip being compressed");
+    if (m.plane_hits[0] < 5) fail("too few flat tiles in the stimulus");
+    if (m.plane_hits[9] < 1) fail("no raw tile in the stimulus");
+    for (int b = 0; b < 7; b++)
+      if (m.branch_hits[b] == 0) fail($sformatf("predictor branch %0d never taken by the stimulus", b));
+  endtask
+
+  // Narrow and ragged lines
+
+  task automatic test_narrow();
+    int r, tiles, w;
+    frame(16, 640, PAT_MIX);
+    frame(12, 637, PAT_MIX, 1);
+    frame(8, 0, PAT_MIX, 2);
+
+    // Read the edges of 640-pixel strips
+    for (int s = 0; s < 2; s++) begin
+      wait_done(s);
+      issue(s, 79, CAT_LAST_TILE, ACCEPT);
+      issue(s, 80, CAT_BEYOND, REJECT);
+      issue(s, 127, CAT_BEYOND, REJECT);
+      for (int i = 0; i < 4; i++) issue(s, m.rand_below(80), CAT_SWEEP, ACCEPT);
+    end
+
+    // Read the line ends of ragged strips
+    for (int s = 2; s < 5; s++) begin
+      wait_done(s);
+      r = m.find_record(s);
+      tiles = m.rec_tiles[r];
+      issue(s, tiles - 1, CAT_LAST_TILE, ACCEPT);
+      if (tiles < 128) issue(s, tiles, CAT_BEYOND, REJECT);
+      issue(s, 0, CAT_SWEEP, ACCEPT);
+      for (int l = 0; l < m.rec_lines[r]; l++) begin
+        w = m.rec_width[r][l];
+        issue(s, (w - 1) / 8, CAT_SWEEP, ACCEPT);
+        if ((w + 7) / 8 < tiles) issue(s, (w + 7) / 8, CAT_SWEEP, ACCEPT);
+      end
+    end
+    wait_answers();
+
+    r = m.find_record(4);
+    if (m.rec_tiles[r] != 128) fail($sformatf("a 1027-pixel line gives %0d tiles in the model", m.rec_tiles[r]));
+    r = m.find_record(0);
+    if (m.rec_tiles[r] != 80) fail($sformatf("a 640-pixel line gives %0d tiles in the model", m.rec_tiles[r]));
+    require(CAT_LAST_TILE, 5, "last tiles");
+    require(CAT_BEYOND, 6, "tiles beyond the width");
+    require(CAT_SWEEP, 20, "tiles at line ends");
+  endtask
+
+  // Core reset alone
+
+  task automatic test_reset_core();
+    frame(16, 256, PAT_MIX);
+    frame(16, 256, PAT_MIX);
+    wait_done(1);
+    stream_mode = STREAM_READY;
+    wait_lines(3, 2);
+    stream_mode = STREAM_OFF;
+
+    // Hold a request over a reset asserted while req_clk is high
+    issue_q.delete();
+    while (req_clk !== 1'b1) @(negedge clk);
+    #1.5;
+    core_reset_begin();
+    presented.strip = 1;
+    presented.tile = 0;
+    presented.category = CAT_AFTER_RESET;
+    presented.intended = REJECT;
+    req_valid = 1'b1;
+    req_strip = 8'd1;
+    req_tile = 7'd0;
+
+    // Read the registers during rst_n
+    ring_expect(REG_STATUS, 16'hffff, 16'h0000, "STATUS during rst_n");
+    ring_expect(REG_STRIPS, 16'hffff, 16'h0000, "STRIPS during rst_n");
+    ring_expect(REG_OVERFLOW, 16'hffff, 16'h0000, "OVERFLOW during rst_n");
+    ring_expect(REG_ID, 16'hffff, 16'h5442, "ID during rst_n");
+    ring_expect(REG_CONTROL, 16'hffff, 16'h0001, "CONTROL during rst_n");
+    #2.7;
+    core_reset_end();
+    wait_answers();
+    require(CAT_AFTER_RESET, 1, "the request in the first cycle after rst_n");
+
+    // Start again at strip 0 with narrower strips, so that entries written
+    // before the reset lie beyond the new tile count
+    wait_frames();
+    frame(16, 128, PAT_MIX);
+    wait_lines(1, 3);
+    issue(1, 0, CAT_AFTER_RESET, REJECT);
+    issue(2, 0, CAT_AFTER_RESET, REJECT);
+    wait_done(1);
+    for (int t = 0; t < 16; t += 3) issue(0, t, CAT_SWEEP, ACCEPT);
+    issue(1, 15, CAT_LAST_TILE, ACCEPT);
+    issue(0, 20, CAT_BEYOND, REJECT);
+    issue(1, 31, CAT_BEYOND, REJECT);
+    issue(2, 4, CAT_AFTER_RESET, REJECT);
+    wait_answers();
+    wait_frames();
+
+    // Keep capture off through a reset asserted while req_clk is low
+    ring_write(REG_CONTROL, 0);
+    capture_model = 0;
+    while (req_clk !== 1'b0) @(negedge clk);
+    #2.0;
+    core_reset_begin();
+    #300.0;
+    core_reset_end();
+    ring_expect(REG_CONTROL, 16'hffff, 16'h0000, "CONTROL after rst_n");
+    frame(8, 128, PAT_MIX);
+    wait_frames();
+    #20000.0;
+    issue(0, 0, CAT_AFTER_RESET, REJECT);
+    wait_answers();
+    ring_write(REG_CONTROL, 1);
+    capture_model = 1;
+    frame(8, 128, PAT_MIX);
+    wait_done(0);
+    for (int t = 0; t < 16; t += 3) issue(0, t, CAT_SWEEP, ACCEPT);
+    wait_answers();
+    ring_expect(REG_OVERFLOW, 16'hffff, 16'h0000, "OVERFLOW after the resets");
+    require(CAT_AFTER_RESET, 5, "requests after rst_n");
+    require(CAT_BEYOND, 2, "tiles beyond a strip narrowed after rst_n");
+  endtask
+
+  // Sensor reset alone
+
+  task automatic test_reset_sensor();
+    int value, r, first_after, a, b;
+    frame(16, 256, PAT_MIX);
+    wait_done(0);
+    stream_mode = STREAM_READY;
+    wait_frames();
+
+    // Cut the second strip of a frame in its third line
+    frame(16, 256, PAT_MIX);
+    wait_lines(3, 2);
+    #1600.0;
+    sensor_reset_begin();
+    #200.0;
+
+    // Start a frame in the first cycle after the reset. The chip may take it or
+    // drop it as a whole, and STRIPS tells which.
+    frame(8, 256, PAT_MIX, 0, F_TENTATIVE | F_IMMEDIATE | F_RELEASE);
+    wait_frames();
+    r = m.find_record(4);
+    wait_until(m.rec_done_max[r] + 100.0);
+    ring_read(REG_STRIPS, value);
+    if ((value & 255) == 4) begin
+      m.resolve_record(r, 1'b1);
+      note("the frame in the first cycle after sen_rst_n was taken");
+    end else if ((value & 255) == 2) begin
+      m.resolve_record(r, 1'b0);
+      note("the frame in the first cycle after sen_rst_n was dropped");
+    end else begin
+      fail($sformatf("STRIPS last completed strip is %0d after sen_rst_n, expected 4 or 2", value & 255));
+      m.resolve_record(r, 1'b0);
+    end
+    issue(3, 0, CAT_ABANDONED, REJECT);
+    issue(2, 31, CAT_LAST_TILE, ACCEPT);
+    if (m.rec_state[r] == ST_CLOSED) issue(4, 7, CAT_SWEEP, ACCEPT);
+
+    // Number on past the abandoned strip
+    first_after = m.next_number;
+    frame(8, 256, PAT_MIX);
+    wait_done(first_after);
+    for (int t = 0; t < 32; t += 7) issue(first_after, t, CAT_SWEEP, ACCEPT);
+    issue(3, 5, CAT_ABANDONED, REJECT);
+    wait_answers();
+    wait_frames();
+    ring_expect(REG_OVERFLOW, 16'hffff, 16'h0000, "OVERFLOW before the stall");
+
+    // Stall the writer with two one-line strips, so that the third frame overflows
+    a = m.next_number;
+    b = a + 1;
+    frame(1, 1024, PAT_NOISE, 0, 0, 8);
+    frame(1, 1024, PAT_NOISE, 0, 0, 8);
+    frame(1, 1024, PAT_NOISE, 0, F_DROP, 8);
+    wait_frames();
+    ring_read(REG_OVERFLOW, value);
+    if (value <= 0) fail("no overflow counted while the writer stalled");
+    else note($sformatf("OVERFLOW reads %0d during the stall", value));
+    sensor_reset_begin();
+    #200.0;
+    sensor_reset_end();
+    ring_expect(REG_OVERFLOW, 16'hffff, 16'h0000, "OVERFLOW after sen_rst_n");
+
+    // Read both buffered strips, which are still compressed
+    r = m.find_record(a);
+    wait_until(m.rec_fdone_max[r] + 500.0);
+    first_after = m.next_number;
+    frame(8, 256, PAT_MIX);
+    wait_done(first_after);
+    check_strips(-1, "after the stall");
+    for (int t = 0; t < 128; t += 9) begin
+      issue(a, t, CAT_SWEEP, ACCEPT);
+      issue(b, 127 - t, CAT_SWEEP, ACCEPT);
+    end
+    for (int t = 0; t < 32; t += 6) issue(first_after, t, CAT_SWEEP, ACCEPT);
+    issue(3, 9, CAT_ABANDONED, REJECT);
+    wait_answers();
+    if (first_after != b + 1) fail($sformatf("model numbering went from %0d to %0d", b, first_after));
+    require(CAT_ABANDONED, 3, "the abandoned strip");
+  endtask
+
+  // Ring reset alone
+
+  task automatic test_reset_ring();
+    int value, rx_before;
+    bit got;
+    frame(24, 256, PAT_MIX);
+    wait_done(0);
+    stream_mode = STREAM_READY;
+    wait_lines(1, 2);
+
+    // Cut a read frame with the reset
+    ring_frame(1'b0, REG_STATUS, 0, RING_CUT, got, value);
+    repeat (10) @(posedge ring_clk);
+    #20;
+    ring_rst_n = 1'b0;
+    rx_before = ring_rx_count;
+    while (ring_request) @(posedge ring_clk);
+    repeat (3) @(posedge ring_clk);
+    if (ring_rx_count != rx_before) fail("a ring frame came out during ring_rst_n");
+
+    // Read ID in the first cycle after the reset, which is taken or ignored as a whole
+    ring_frame(1'b0, REG_ID, 0, RING_RELEASE, got, value);
+    if (got && value != 16'h5442) fail($sformatf("ID read right after ring_rst_n returned %04x", value));
+    note(got ? "the frame right after ring_rst_n was taken" : "the frame right after ring_rst_n was ignored");
+    ring_expect(REG_ID, 16'hffff, 16'h5442, "ID after ring_rst_n");
+    ring_expect(REG_CONTROL, 16'hffff, 16'h0001, "CONTROL after ring_rst_n");
+    ring_expect(REG_STATUS, 16'h0001, 16'h0001, "STATUS after ring_rst_n");
+
+    // Read the strips sent during the reset
+    wait_frames();
+    wait_done(2);
+    for (int s = 0; s < 3; s++)
+      for (int t = s; t < 32; t += 8) issue(s, t, CAT_SWEEP, ACCEPT);
+    check_strips(0, "after ring_rst_n");
+
+    // Reset CONTROL with capture off
+    ring_write(REG_CONTROL, 0);
+    ring_expect(REG_CONTROL, 16'hffff, 16'h0000, "CONTROL written");
+    capture_model = 0;
+    frame(8, 256, PAT_MIX);
+    wait_frames();
+    ring_reset_pulse(1000.0);
+    ring_expect(REG_CONTROL, 16'hffff, 16'h0001, "CONTROL after the second ring_rst_n");
+    capture_model = 1;
+    frame(8, 256, PAT_MIX);
+    wait_done(3);
+    for (int t = 0; t < 32; t += 4) issue(3, t, CAT_SWEEP, ACCEPT);
+    issue(4, 0, CAT_RANDOM, REJECT);
+    wait_answers();
+    check_strips(3, "after capture was restored");
+    require(CAT_SWEEP, 20, "strips across ring resets");
+  endtask
+
+  // Memory BIST in mid-traffic
+
+  task automatic test_bist();
+    int value, polls;
+    longint start;
+    bit done;
+    frame(16, 256, PAT_MIX);
+    wait_done(1);
+    stream_mode = STREAM_READY;
+    #5000.0;
+    frame(16, 256, PAT_MIX);
+    wait_lines(2, 3);
+
+    // Start BIST and see req_ready fall
+    ring_write(REG_CONTROL, 3);
+    start = cycle;
+    stream_mode = STREAM_OFF;
+    issue_q.delete();
+    #1500.0;
+    if (req_ready !== 1'b0) fail("req_ready still high 1.5 us after bist_start");
+    bist_active = 1;
+    m.abandon_filling();
+    frame_taken = 0;
+    bist_state = 1;
+    issue(0, 0, CAT_AFTER_BIST, REJECT);
+
+    // Poll STATUS, with a second start and a ring reset midway
+    done = 0;
+    polls = 0;
+    value = 0;
+    while (!done && cycle - start < 300000) begin
+      #100000.0;
+      polls++;
+      ring_read(REG_STATUS, value);
+      if (value < 0) continue;
+      if ((value & 4) != 0) done = 1;
+      else begin
+        if ((value & 3) != 2) fail($sformatf("STATUS %04x during BIST, expected bist_busy and not ready", value));
+        if (bist_state == 0) fail("req_ready rose while STATUS shows BIST running");
+        if (polls == 10) ring_write(REG_CONTROL, 3);
+        if (polls == 12) ring_reset_pulse(1000.0);
+      end
+    end
+    if (!done) fail("BIST not done 300000 cycles after bist_start");
+    else note($sformatf("BIST done within %0d cycles", cycle - start));
+    if ((value & 16'h002f) != 16'h000d)
+      fail($sformatf("STATUS %04x after BIST, expected ready, bist_done and bist_pass, no strip", value));
+    ring_expect(REG_BIST_FAIL, 16'hffff, 16'h0000, "BIST_FAIL");
+    if (bist_state != 0) fail("req_ready did not rise after BIST");
+    wait_answers();
+
+    // Request strips from before BIST
+    for (int t = 0; t < 32; t += 8) begin
+      issue(0, t, CAT_AFTER_BIST, REJECT);
+      issue(1, t + 1, CAT_AFTER_BIST, REJECT);
+    end
+    wait_answers();
+
+    // Read new strips, numbered from 0
+    wait_frames();
+    frame(16, 128, PAT_MIX);
+    wait_done(1);
+    for (int s = 0; s < 2; s++)
+      for (int t = 0; t < 16; t += 3) issue(s, t, CAT_SWEEP, ACCEPT);
+    wait_answers();
+    check_strips(0, "after BIST");
+    require(CAT_AFTER_BIST, 9, "requests after BIST");
+  endtask
+
+  // Eviction race
+
+  task automatic test_evict();
+    frame(136, 1024, PAT_NOISE);
+    wait_done(0);
+    stream_mode = STREAM_EVICT;
+    wait_frames();
+    wait_done(16);
+    #20000.0;
+    stream_mode = STREAM_OFF;
+    wait_answers();
+    note($sformatf("near the boundary: %0d answered with pixels, %0d rejected", cat_accepted[CAT_NEAR], cat_rejected[CAT_NEAR]));
+    if (cat_accepted[CAT_NEAR] == 0) fail("no request near the eviction boundary was answered with pixels");
+    if (cat_rejected[CAT_NEAR] == 0) fail("no request near the eviction boundary was rejected");
+    require(CAT_FAR, 5, "tiles far past the boundary");
+    require(CAT_INSIDE, 20, "tiles well inside the ring");
+  endtask
