@@ -6,7 +6,7 @@ Taranaki-TBUF is a square die with a ring of 69 pads around a core that holds
 the west and east edges of the core, turned so that their pins face a central
 spine. The spine holds all logic, the two strip buffers in its south-west and
 the four directory macros in its middle. The figures below are those of the
-current placement.
+current layout.
 
 .. image:: layout.png
    :width: 480
@@ -127,8 +127,8 @@ Part                Layer        Width   Pitch     Current it carries
 =================== ============ ======= ========= ===========================
 Core ring           TopMetal1,   10 um   4 um gap  31 mA from each pad, of
                     TopMetal2                      105 mA allowed
-Pad straps          TopMetal1,   3.3 to  mesh      the pad ring's bus, where
-                    TopMetal2    8.3 um  pitch     a strap meets it
+Pad straps          TopMetal1,   25 um   two a     31 mA from each pad, of
+                    TopMetal2            pad       at least 375 mA allowed
 Mesh, vertical      TopMetal1    6 um    100 um    a few mA, of 63 mA allowed
 Mesh, horizontal    TopMetal2    6 um    100 um    a few mA, of 67 mA allowed
 Cell rails          Metal1       0.44 um 3.78 um   under 0.03 mA, of 0.3 mA
@@ -137,12 +137,24 @@ Strip and directory Metal5       4 um    40 um     per macro
 straps
 =================== ============ ======= ========= ===========================
 
-The ten core pads (VDD and VSS on every side, two of each on the east) put
-their current on the pad ring's supply bus. pdngen joins the core ring to
-that bus wherever a mesh strap meets the pad ring, over fillers and signal
-pads too, so the ring is not yet fed through the supply pads' own pins alone.
-Straps from the ring to each supply pad, crossing the other net's ring
-conductor on the other top layer, will replace them. The mesh runs over the whole core, with the
+The ten core pads (VDD and VSS on every side, two of each on the east) feed
+the core ring through straps drawn from their own pins, and nowhere else.
+The ring is not joined to the pad ring's supply bus, so fillers and signal
+pads carry no core current. The VDD conductor is the outer one of the ring.
+A VDD strap runs on TopMetal2 from the pad's TopMetal2 pin straight onto it.
+A VSS strap starts on the pad's TopMetal1 pin and crosses the VDD conductor
+on the other top layer: on TopMetal1 under the south and north sides of the
+ring, whose long conductors are on TopMetal2, and on TopMetal2 over the west
+and east sides, whose conductors are on TopMetal1. TopVia2 arrays join a strap
+to the pin or the ring wherever the layers differ.
+
+Each strap is at most 25 um wide and keeps 7.5 um inside the pad's edges,
+because the kit wants slits in any plate over 35 um square. A pad gets two
+straps 6 um apart where the mesh leaves room, and one where a mesh strap of
+the other net passes within 5 um (u_pad_vss_e1). check_power_grid must find
+every shape of both nets connected once the straps are drawn.
+
+The mesh runs over the whole core, with the
 VDD and VSS straps of each layer alternating. Seen from its middle, the mesh
 acts as a sheet of about 0.35 ohm per square on TopMetal1 and 0.24 on
 TopMetal2. A square sheet fed at its edge drops 0.074 times the current times
@@ -205,12 +217,19 @@ Target       Database                    Step
 ============ =========================== ===================================
 floorplan    2_1_floorplan.odb           die, pads, macros, rows
 scan         2_2_scan.odb                scan flop swap
-pdn          2_3_pdn.odb                 power grid
+pdn          2_3_pdn.odb                 power grid and pad straps
 place        3_place.odb, 3_place.def    placement, scan stitching, repair
 timing       timing_3_place.txt          slack in every mode, slow corner
+cts          4_cts.odb                   clock trees, repair at both corners
+clocks       clocks_4_cts.txt            skew, latency, forwarded outputs
+route        6_final.odb, 6_final.def    routing, antennas, fill cells
+finish       tbuf_chip.gds               GDS merge, seal ring, metal fill
+eco          7_eco.odb, 7_eco.def        repair on the routed design
+signoff-run  build/signoff-run/          the whole sign-off
 ============ =========================== ===================================
 
 A stage reruns when the content of its inputs changes, not their dates.
 ``make check-floorplan`` holds the placed design to this floorplan, and
 ``make check-floorplan-bad`` shows that the check refuses a bad case.
-``make picture`` draws the placed chip into this folder.
+``make picture`` draws the routed chip into this folder. The clock trees are
+described in the clocking guide.

@@ -84,8 +84,9 @@ Every accepted request is answered, in request order, by either:
   rejected.
 
 Between beats pix_valid and pix_error are low. Count beats to delimit tiles.
-Without contention from other requests, the first beat of an answer leaves 15
-clk cycles after the req_clk edge that accepted it. The limit is 20.
+Without contention from other requests, the first beat of an answer leaves at
+most 15 clk cycles after the req_clk edge that accepted it (fewer for a tile
+that compresses well). The limit is 20.
 
 A request is rejected when its strip is not one of the completed strips that
 the chip still holds, when its tile is at or beyond the strip's width, or when

@@ -349,8 +349,9 @@ Edge  Action
 15    Pixel 0 in the output register (first beat at the pads)
 ===== ================================================================
 
-The first pixel leaves 15 cycles after the accepting edge, against a limit of
-20. The reader wins every bank and directory conflict, so this count does not
+The table is for a tile of eight words. A tile of ``k`` stored words starts
+at edge ``7 + k`` and a flat tile at edge 6, so the first pixel leaves at
+most 15 cycles after the accepting edge, against a limit of 20. The reader wins every bank and directory conflict, so this count does not
 depend on the writer. The testbench measures it (FIGURE read_latency_cycles).
 
 The decompressor rebuilds one pixel per cycle. Each prediction needs the pixel
