@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "ci: $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - started)) s, last lines of $out/$name.log:"
+    tail -15 "$out/$name.log" | sed 's/^/  /'
+  fi
+}
+
+# Require a verdict line from the sign-off command
+signoff_step() {
+  local log=$1
+  shift
+  signoff run signoff/tbuf.toml -j 4 "$@" > "$log" 2>&1
+  local status=$?
+  tail -3 "$log"
+  grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log" && [ "$status" -eq 0 ]
+}
+
+# Unit tests and the reference model
+step model python3 model/tbuf_model.py selftest
+step model-cases python3 tests/unit/model_test.py
+step unit-codec bash tests/unit/codec.sh
+step unit-readside bash tests/unit/readside.sh
+step unit-control bash tests/unit/control.sh
+
+# Testbench on the RTL under the sign-off command
+step signoff-bench signoff_step "$out/signoff-bench.out" --only lock,design,bench --out "$out/signoff-bench"
+
+# Synthesis through global placement, with the floorplan check
+step flow make ci-flow
+
+# Placed netlist against the RTL
+step equivalence make equivalence-placed
+
+# Constraints and taps on the placed design
+step signoff-early signoff_step "$out/signoff-early.out" --early build/flow/3_place.def --out "$out/signoff-early"
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
