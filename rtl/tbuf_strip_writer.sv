@@ -242,8 +242,16 @@ module tbuf_strip_writer (
             strip_line_words[b] <= '0;
             strip_tiles[b]      <= 8'd0;
           end else if (close_line) begin
-            strip_lines[b]                   <= {1'b0, line} + 4'd1;
-            strip_line_words[b][line*8 +: 8] <= line_words;
+            strip_lines[b] <= {1'b0, line} + 4'd1;
+            // Decode the line to constant slices. Yosys writes a variable
+            // part-select target as a select at a negative offset, which a
+            // model built by Verilator reads from bit 0, so lines 1 to 7
+            // would stay at zero.
+            for (int index = 0; index < 8; index++) begin
+              if (line == 3'(index)) begin
+                strip_line_words[b][index*8 +: 8] <= line_words;
+              end
+            end
             if (line_words > strip_tiles[b]) begin
               strip_tiles[b] <= line_words;
             end
