@@ -87,7 +87,8 @@
       "+test=reset_sensor",
       "+test=reset_ring",
       "+test=bist",
-      "+test=evict"
+      "+test=evict",
+      "+test=reset_traffic"
     ]
   },
   "spec": "doc/specification.rst",

@@ -433,8 +433,11 @@ chains. Chain ``i`` is fed from sen_data[i] and ends on pix_data[i], through a
 test multiplexer in front of each pixel data pad that selects the chain's end
 when test_mode is high. The chains are stitched after placement, balanced to
 within one register, grouped by clock branch with a lockup latch where the
-group changes, and never end on the first stage of a synchronizer. In the
-RTL, the scan-out inputs of the test multiplexers are tied low.
+group changes, and never end on the first stage of a synchronizer. Each chain holds
+at most 1,100 registers, so 1,100 shift cycles with scan_en high flush every
+chain with the values on sen_data. In the RTL, the scan-out inputs of the test
+multiplexers are tied low, so pix_data reads 0 in test mode there, as it does
+in the stitched netlist once the chains hold zeros.
 
 The shift mode is timed with test_mode held high and scan_en left free, so
 that both shift paths and capture paths are checked on the merged clock. A

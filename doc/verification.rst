@@ -13,7 +13,9 @@ Testbench
 
 The bench applies clk at the period given by ``+period_ns`` (11.75 ns by
 default), sen_pclk at 12.5 ns and ring_clk at 100 ns, with unrelated phases.
-test_mode and scan_en stay low. One process serves each interface:
+sen_pclk can be stopped low, as a sensor may stop its clock. test_mode and
+scan_en stay low except in the test mode check of reset_traffic. One process
+serves each interface:
 
 * The sensor process sends frames from a queue, with 8 pclk of blanking
   between lines. It records every pixel of every frame that the chip takes,
@@ -88,8 +90,8 @@ Checks in every run
    * - Ring reset
      - ring_sdo is not low during ring_rst_n
    * - Watchdog
-     - A run takes more than 1.5 ms of simulated time (2.6 ms for evict, 4.5
-       ms for bist)
+     - A run takes more than 1.5 ms of simulated time (2.6 ms for evict, 3.5
+       ms for reset_traffic, 4.5 ms for bist)
 
 Runs
 ----
@@ -129,9 +131,11 @@ those of the design review (Findings).
    * - tiles
      - Every tile of strips that hold flat tiles at 0, 1, 128, 200 and 255,
        gradients, edges, checkerboards, noise (k = 9) and smooth images, and
-       a frame of 20 lines whose last strip of 4 lines reads zero below.
-       Tiles of a strip being compressed are rejected. The run fails if the
-       stimulus misses the plane counts 0 or 9 or any predictor branch.
+       a frame of 20 lines whose last strip of 4 lines reads zero below, and
+       a strip of the clamp tiles described below. Tiles of a strip being
+       compressed are rejected. The run fails if the stimulus misses the
+       plane counts 0 or 9, any predictor branch, or a clamp at 0 or at 255
+       of any blended branch in a tile that is not stored raw.
      - O2, R4
    * - narrow
      - Lines of 640 pixels (tile 79 is read, tiles 80 and 127 are rejected),
@@ -153,7 +157,11 @@ those of the design review (Findings).
        after the reset is taken or dropped as a whole, as STRIPS tells. Two
        one-line strips then stall the writer so that the next frame
        overflows. OVERFLOW counts, sen_rst_n clears it, and both buffered
-       strips are still compressed and read.
+       strips are still compressed and read. A second stall makes a frame
+       lose its frame end in the full FIFO, so the next frame start must
+       close the partial strip. That frame is numbered two past the stalled
+       strips (STRIPS), and it and every tile of the two strips compressed
+       back to back are read.
      - L3, R3
    * - reset_ring
      - ring_rst_n alone in mid-frame, cutting a read frame. Nothing comes out
@@ -163,17 +171,47 @@ those of the design review (Findings).
      - L3
    * - bist
      - BIST started through the ring during pixel and request traffic.
-       req_ready falls within 1.5 us, accepted requests are answered, STATUS
-       shows bist_busy, and a second start and a ring reset midway change
-       nothing. BIST ends within 300000 cycles with bist_pass set and
+       req_ready falls within 1.5 us, accepted requests are answered, and a
+       second start and a ring reset midway change nothing. STATUS bits 3:0
+       read ready alone before BIST, bist_busy alone during it, and ready,
+       bist_done and bist_pass after it. BIST ends within 300000 cycles with
        BIST_FAIL = 0. Old strips are then rejected, and new strips numbered
-       from 0 read back.
+       from 0 read back. A final rst_n clears bist_done and bist_pass.
      - L4, R2
    * - evict
      - One frame of 17 noise strips of 1024 words laps the 16384-word ring
        while requests fall well inside it (answered), near the boundary
        (either outcome, and both must occur) and far past it (rejected).
      - L1
+   * - reset_traffic
+     - During the power-on reset, test_mode is raised for 24 clk edges and
+       pix_clk must stay low, and it must follow clk before and after.
+       Then 20 rst_n and sen_rst_n pulses land at spread points of the
+       compression of one strip while the next fills, with requests always
+       waiting. After each rst_n, strip 0 is rejected. Each pulse is followed
+       at once by a frame whose every tile is read, and OVERFLOW must stay 0.
+       Last, rst_n and then sen_rst_n are pulsed with sen_pclk stopped, and a
+       frame starts at the first pclk edge after it, taken or dropped as a
+       whole as STATUS and STRIPS tell.
+     - L3
+
+Clamp tiles
+-----------
+
+The decompressor rebuilds every pixel from the clamped prediction, so a wrong
+clamp shows only in a tile that drives a blend past 0 or 255 and is not
+stored raw. Random images reach such tiles rarely. The tiles run therefore
+sends a strip of 18 tiles chosen with the reference model, which together
+clamp each of the five blended branches at 0 and at 255 at least twice.
+``tests/bench_tiles.py`` selects them and writes
+``tests/cases/bench_tiles.hex`` (one tile a line, pixel ``p`` in bits
+``8p+7:8p``) and ``tests/cases/bench_tiles_count.hex``. Each file names the
+command that wrote it. To regenerate them, run::
+
+   python3 tests/bench_tiles.py tests/cases
+
+The bench counts the clamps again with its own model, so a regenerated set
+that misses one fails the run.
 
 Running the bench
 -----------------
@@ -222,43 +260,63 @@ ring_sdi whatever the state of the node.
 Results
 -------
 
-On the RTL in Verilator every run passes, and all ten together take about
-19 s:
+On the RTL in Verilator every run passes, and all eleven together take about
+29 s:
 
-============ ======== ==================================================
-Run          Time     Result
-============ ======== ==================================================
-workload     1.8 s    pass, readout_rate_pct 100, sensor_overflows 0
-latency      0.1 s    pass, read_latency_cycles 15
-strips       0.8 s    pass
-tiles        0.8 s    pass
-narrow       1.0 s    pass
-reset_core   0.5 s    pass
-reset_sensor 1.2 s    pass
-reset_ring   0.7 s    pass
-bist         7.0 s    pass, BIST done within 228426 cycles
-evict        4.2 s    pass, 44 boundary requests answered, 102 rejected
-============ ======== ==================================================
+============= ======== ==================================================
+Run           Time     Result
+============= ======== ==================================================
+workload      2.0 s    pass, readout_rate_pct 100, sensor_overflows 0
+latency       0.1 s    pass, read_latency_cycles 15
+strips        1.0 s    pass
+tiles         1.2 s    pass
+narrow        1.2 s    pass
+reset_core    0.7 s    pass
+reset_sensor  2.9 s    pass
+reset_ring    0.6 s    pass
+bist          7.1 s    pass, BIST done within 228426 cycles
+evict         5.1 s    pass, 44 boundary requests answered, 102 rejected
+reset_traffic 6.0 s    pass
+============= ======== ==================================================
 
 The first pixel leaves 7 cycles plus one for each stored word after the
 accepting edge, and 6 cycles for a flat tile. Only raw tiles take the 15
 cycles that the specification gives for every tile.
 
-In the four-state simulator every run fails on unknown pixels (32 s for all
-ten runs), while the reset check passes. The first tiles read after reset
-return pixel 0 correctly and pixels 1 to 63 unknown:
+In the four-state simulator every run passes as well, in 61 s for all eleven.
 
-.. code-block:: text
+The sign-off mutant analysis catches 25 of 30 mutants in the draw over all
+modules (26 are required) and 17 of 20 in control logic (14 are required).
+The survivors are:
 
-   ERROR 47258.5 ns: strip 0 tile 0 (k=9): 63 of 64 pixels unknown, the first is pixel 1
-   ERROR 48186.8 ns: strip 1 tile 5 (k=3): 63 of 64 pixels unknown, the first is pixel 1
+========================= ===================================================
+Mutant                    Why the bench does not catch it
+========================= ===================================================
+BIST collar select of     The collar of bank 3 follows the march of every
+bank 3 inverted           other macro, and receives the same writes before
+                          each read, so it never fails. Only a failing macro
+                          would show it, which the pins cannot give.
+Sensor clock mux input    The chip samples on the falling sen_pclk edge,
+inverted                  which lies inside the window where sen_data, fval
+                          and lval are valid (5.6 ns after the rising edge
+                          until the next one), so nothing changes at the
+                          pins.
+Test mux of pix_data[1]   Visible only on pix_data in test mode, which the
+ignores test_mode         bench does not judge.
+Read pointer synchronizer Stopping sen_pclk through rst_n and sen_rst_n did
+stage of the pixel FIFO   not show it. The stage reloads from the cleared
+without reset             pointer before the FIFO write half leaves reset.
+Compressor tile complete  Not shown by 20 rst_n and sen_rst_n pulses spread
+flag, tile former next    over the compression of a strip. These remain
+word flag without reset   open.
+bist_done without its     STATUS reads exactly in every phase of one BIST
+idle term                 do not show it. A second BIST after the first may.
+Ring writer loads the     Not shown by two strips compressed back to back
+tile header every cycle   with every tile read.
+========================= ===================================================
 
-The ring banks' A_ADDR and A_MEN are unknown from reset until each bank's
-first read, because registers at the bank port's input are not reset. Every
-word written before that read goes to an unknown row. Two-state runs pass from
-any start state, including the gate-level runs from random starts.
-
-Not checked by the bench: scan shift and capture, pix_clk, the pin timing, a
-failing macro in BIST (the bench cannot reach the macros), and that the march
-takes one macro at a time (R2 is covered only by BIST completing in the
-expected time).
+Not checked by the bench: scan shift and capture and the pix_data pins in
+test mode (the chains are stitched only in the layout, and the gate-level
+runs use the stitched netlist), the pin timing, a failing macro in BIST (the
+bench cannot reach the macros), and that the march takes one macro at a time
+(R2 is covered only by BIST completing in the expected time).

@@ -57,6 +57,10 @@ module tbuf_tb;
   string test_name;
   int    seed;
   bit    configured;
+  bit    pclk_hold;
+
+  logic [511:0] case_tiles [0:63];
+  logic [15:0]  case_tile_count [0:0];
 
   `include "tbuf_tb_model.svh"
   `include "tbuf_tb_ports.svh"
@@ -93,7 +97,20 @@ module tbuf_tb;
     m.epoch = 0;
     m.next_number = 0;
     m.w_total = 0;
-    for (int i = 0; i < 7; i++) m.branch_hits[i] = 0;
+    for (int i = 0; i < 7; i++) begin
+      m.branch_hits[i] = 0;
+      m.clamp_low[i] = 0;
+      m.clamp_high[i] = 0;
+    end
+
+    // Load the clamp tiles
+    for (int i = 0; i < 64; i++) case_tiles[i] = '0;
+    case_tile_count[0] = 16'd0;
+    $readmemh("tests/cases/bench_tiles.hex", case_tiles);
+    $readmemh("tests/cases/bench_tiles_count.hex", case_tile_count);
+    m.file_count = int'(case_tile_count[0]);
+    if (m.file_count > 64) m.file_count = 64;
+    for (int i = 0; i < 64; i++) m.file_tiles[i] = case_tiles[i];
     for (int i = 0; i < 10; i++) m.plane_hits[i] = 0;
     errors = 0;
     cycle = 0;
@@ -158,6 +175,7 @@ module tbuf_tb;
     frames_finished = 0;
     stream_mode = 0;
     stream_pause = 0;
+    pclk_hold = 0;
     configured = 1;
   end
 
@@ -170,7 +188,12 @@ module tbuf_tb;
   initial begin
     wait (configured);
     #3.1;
-    forever #6.25 sen_pclk = ~sen_pclk;
+
+    // Stop low while pclk_hold is set, to model a sensor that halts its clock
+    forever begin
+      #6.25;
+      if (!pclk_hold || sen_pclk) sen_pclk = ~sen_pclk;
+    end
   end
 
   initial begin
@@ -200,6 +223,7 @@ module tbuf_tb;
       "reset_ring":   test_reset_ring();
       "bist":         test_bist();
       "evict":        test_evict();
+      "reset_traffic": test_reset_traffic();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
@@ -209,7 +233,8 @@ module tbuf_tb;
   initial begin
     realtime limit;
     wait (configured);
-    limit = (test_name == "bist") ? 4.5e6 : (test_name == "evict") ? 2.6e6 : 1.5e6;
+    limit = (test_name == "bist") ? 4.5e6 : (test_name == "evict") ? 2.6e6 :
+            (test_name == "reset_traffic") ? 3.5e6 : 1.5e6;
     #(limit);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
     $display("BENCH FAIL");

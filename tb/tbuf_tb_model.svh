@@ -11,6 +11,7 @@
   localparam int ST_MAYBE     = 2;
   localparam int ST_ABANDONED = 3;
   localparam int ST_DROPPED   = 4;
+  localparam int ST_UNKNOWN   = 5;
 
   // Request categories
   localparam int CAT_RANDOM      = 0;
@@ -39,6 +40,7 @@
   localparam int PAT_NOISE  = 0;
   localparam int PAT_MIX    = 1;
   localparam int PAT_SMOOTH = 2;
+  localparam int PAT_FILE   = 3;
   localparam int NKINDS     = 18;
 
   // Keep the model in a class, so that Verilator compiles its methods once
@@ -74,6 +76,12 @@
     // Compressor statistics over closed strips
     int branch_hits [7];
     int plane_hits  [10];
+    int clamp_low   [7];
+    int clamp_high  [7];
+
+    // Tiles read from the case file
+    bit [511:0] file_tiles [64];
+    int         file_count;
 
     // Pseudo-random numbers, identical in every simulator
     bit [31:0] rng_state;
@@ -133,6 +141,7 @@
       base = int'(h & 255);
       step = int'((h >> 8) & 31);
       if (pattern == PAT_NOISE) return int'(rand32() & 255);
+      if (pattern == PAT_FILE) return int'(file_tiles[(col / 8) % imax(file_count, 1)][8 * (8 * r + c) +: 8]);
       if (pattern == PAT_SMOOTH) return clamp8(base / 2 + (r + c) * (step % 9) - 20 + int'(rand32() % 5));
       kind = int'((col / 8 + salt) % NKINDS);
       case (kind)
@@ -161,7 +170,13 @@
     function int tile_planes(bit [511:0] px, bit count);
       int x [8][8];
       int max_m, k;
+      bit low [7];
+      bit high [7];
       max_m = 0;
+      for (int b = 0; b < 7; b++) begin
+        low[b] = 0;
+        high[b] = 0;
+      end
       for (int p = 0; p < 64; p++) x[p / 8][p % 8] = int'(px[8 * p +: 8]);
       for (int p = 1; p < 64; p++) begin : per_pixel
         int r, c, pred, e, m, branch;
@@ -190,6 +205,8 @@
           else if (d < -32) begin pred = (s + 4 * n) >>> 3;     branch = 4; end
           else if (d < -8)  begin pred = (3 * s + 4 * n) >>> 4; branch = 5; end
           else              begin pred = s >>> 2;               branch = 6; end
+          if (pred < 0) low[branch] = 1;
+          if (pred > 255) high[branch] = 1;
           pred = clamp8(pred);
         end
         if (count && branch >= 0) branch_hits[branch]++;
@@ -200,6 +217,13 @@
       k = 0;
       while ((1 << k) <= max_m) k++;
       if (count) plane_hits[k]++;
+
+      // Count clamps only in predicted tiles, since a raw tile never uses them
+      if (count && k < 9)
+        for (int b = 0; b < 7; b++) begin
+          clamp_low[b] += low[b];
+          clamp_high[b] += high[b];
+        end
       return k;
     endfunction
 
@@ -307,6 +331,16 @@
       w_total = 0;
     endfunction
 
+    // Count a strip whose content the bench cannot know, such as one cut by an overflow
+    function void add_unknown(realtime now);
+      int r;
+      r = open_record(now);
+      rec_state[r] = ST_UNKNOWN;
+      rec_tiles[r] = 1;
+      rec_close[r] = now;
+      for (int t = 0; t <= 128; t++) rec_start[r][t] = w_total;
+    endfunction
+
     function void abandon_filling();
       for (int i = 0; i < rec_count; i++)
         if (rec_epoch[i] == epoch && rec_state[i] == ST_FILLING) rec_state[i] = ST_ABANDONED;
@@ -346,6 +380,7 @@
       r = find_record(strip);
       if (r < 0) return REJECT;
       if (rec_state[r] == ST_FILLING || rec_state[r] == ST_ABANDONED) return REJECT;
+      if (rec_state[r] == ST_UNKNOWN) return EITHER;
       if (now < rec_done_min[r]) return REJECT;
       if (tile >= rec_tiles[r]) return REJECT;
       result = ACCEPT;

@@ -124,6 +124,7 @@
     #700;
     xcheck_core = 1;
     xcheck_ring = 1;
+    if (test_name == "reset_traffic") check_test_mode();
     #800;
     @(posedge ring_clk);
     #20;
@@ -135,6 +136,47 @@
     start = cycle;
     while (req_ready !== 1'b1 && cycle - start < 20) @(negedge clk);
     if (req_ready !== 1'b1) fail("req_ready not high 20 cycles after reset");
+  endtask
+
+  // Sample pix_clk a quarter period after every clk edge, with test_mode high
+  // and then low again. Scan outputs on pix_data are not checked, because the
+  // chains exist only in the netlist.
+  task automatic check_test_mode();
+    int high_seen, low_seen;
+    high_seen = 0;
+    low_seen = 0;
+    repeat (8) begin
+      @(clk);
+      #(clk_period / 4.0);
+      if (pix_clk === 1'b1) high_seen++;
+      if (pix_clk === 1'b0) low_seen++;
+    end
+    if (high_seen != 4 || low_seen != 4)
+      fail($sformatf("pix_clk does not follow clk before test mode (%0d high, %0d low of 8)", high_seen, low_seen));
+
+    test_mode = 1'b1;
+    repeat (4) @(clk);
+    high_seen = 0;
+    repeat (24) begin
+      @(clk);
+      #(clk_period / 4.0);
+      if (pix_clk !== 1'b0) high_seen++;
+    end
+    if (high_seen > 0) fail($sformatf("pix_clk not held low with test_mode high (%0d of 24 samples)", high_seen));
+    else note("pix_clk held low with test_mode high");
+    test_mode = 1'b0;
+
+    repeat (4) @(clk);
+    high_seen = 0;
+    low_seen = 0;
+    repeat (8) begin
+      @(clk);
+      #(clk_period / 4.0);
+      if (pix_clk === 1'b1) high_seen++;
+      if (pix_clk === 1'b0) low_seen++;
+    end
+    if (high_seen != 4 || low_seen != 4)
+      fail($sformatf("pix_clk does not follow clk after test mode (%0d high, %0d low of 8)", high_seen, low_seen));
   endtask
 
   task automatic core_reset_begin();
@@ -330,6 +372,8 @@
     frame(8, 1024, PAT_MIX);
     frame(20, 256, PAT_MIX);
     frame(8, 256, PAT_SMOOTH);
+    if (m.file_count == 0) fail("no tiles read from tests/cases/bench_tiles.hex");
+    frame(8, 8 * m.imax(m.file_count, 1), PAT_FILE);
 
     // Request a strip still being compressed
     wait_closed(0);
@@ -342,7 +386,7 @@
     issue(0, 100, CAT_COMPRESSING, REJECT);
 
     // Read every tile of every strip
-    for (int n = 0; n < 5; n++) begin
+    for (int n = 0; n < 6; n++) begin
       wait_done(n);
       r = m.find_record(n);
       for (int t = 0; t < m.rec_tiles[r]; t++) issue(n, t, CAT_SWEEP, ACCEPT);
@@ -356,15 +400,27 @@
     $display("SUMMARY predictor branches: %0d %0d %0d %0d %0d %0d %0d",
              m.branch_hits[0], m.branch_hits[1], m.branch_hits[2], m.branch_hits[3], m.branch_hits[4],
              m.branch_hits[5], m.branch_hits[6]);
+    $display("SUMMARY clamps at 0 by branch: %0d %0d %0d %0d %0d %0d %0d",
+             m.clamp_low[0], m.clamp_low[1], m.clamp_low[2], m.clamp_low[3], m.clamp_low[4],
+             m.clamp_low[5], m.clamp_low[6]);
+    $display("SUMMARY clamps at 255 by branch: %0d %0d %0d %0d %0d %0d %0d",
+             m.clamp_high[0], m.clamp_high[1], m.clamp_high[2], m.clamp_high[3], m.clamp_high[4],
+             m.clamp_high[5], m.clamp_high[6]);
     r = m.find_record(3);
     if (m.rec_lines[r] != 4) fail($sformatf("the last strip of a 20-line frame has %0d lines in the model", m.rec_lines[r]));
-    require(CAT_SWEEP, 128 + 3 * 32 + 32, "the tile sweep");
+    require(CAT_SWEEP, 128 + 3 * 32 + 32 + m.file_count, "the tile sweep");
     require(CAT_BEYOND, 4, "tiles beyond the strip");
     require(CAT_COMPRESSING, 4, "a strip being compressed");
     if (m.plane_hits[0] < 5) fail("too few flat tiles in the stimulus");
     if (m.plane_hits[9] < 1) fail("no raw tile in the stimulus");
     for (int b = 0; b < 7; b++)
       if (m.branch_hits[b] == 0) fail($sformatf("predictor branch %0d never taken by the stimulus", b));
+
+    // Only the blends can leave 0 to 255
+    for (int b = 2; b < 7; b++) begin
+      if (m.clamp_low[b] == 0) fail($sformatf("predictor branch %0d never clamped at 0 in a predicted tile", b));
+      if (m.clamp_high[b] == 0) fail($sformatf("predictor branch %0d never clamped at 255 in a predicted tile", b));
+    end
   endtask
 
   // Narrow and ragged lines
@@ -561,7 +617,36 @@
     issue(3, 9, CAT_ABANDONED, REJECT);
     wait_answers();
     if (first_after != b + 1) fail($sformatf("model numbering went from %0d to %0d", b, first_after));
+
+    // Stall the writer again, so that the third frame loses its frame end in
+    // the full FIFO and the next frame start must close its partial strip
+    wait_frames();
+    a = m.next_number;
+    b = a + 1;
+    frame(1, 1024, PAT_NOISE, 0, 0, 8);
+    frame(1, 1024, PAT_NOISE, 0, 0, 8);
+    frame(1, 1024, PAT_NOISE, 0, F_DROP, 8);
+    wait_frames();
+    m.add_unknown($realtime);
+    ring_read(REG_OVERFLOW, value);
+    if (value <= 0) fail("no overflow counted in the second stall");
+    r = m.find_record(b);
+    wait_until(m.rec_fdone_max[r] + 2000.0);
+    first_after = m.next_number;
+    frame(8, 256, PAT_MIX);
+    wait_done(first_after);
+    check_strips(first_after, "after a frame start closed a partial strip");
+
+    // Read every tile of the strips compressed back to back, and of the new frame
+    for (int t = 0; t < 128; t++) begin
+      issue(a, t, CAT_SWEEP, ACCEPT);
+      issue(b, t, CAT_SWEEP, ACCEPT);
+    end
+    for (int t = 0; t < 32; t++) issue(first_after, t, CAT_SWEEP, ACCEPT);
+    wait_answers(40000);
+    if (first_after != b + 2) fail($sformatf("model numbering went from %0d to %0d over the cut strip", b, first_after));
     require(CAT_ABANDONED, 3, "the abandoned strip");
+    require(CAT_SWEEP, 300, "strips around the stalls");
   endtask
 
   // Ring reset alone
@@ -631,6 +716,7 @@
     wait_lines(2, 3);
 
     // Start BIST and see req_ready fall
+    ring_expect(REG_STATUS, 16'h000f, 16'h0001, "STATUS before BIST");
     ring_write(REG_CONTROL, 3);
     start = cycle;
     stream_mode = STREAM_OFF;
@@ -654,7 +740,8 @@
       if (value < 0) continue;
       if ((value & 4) != 0) done = 1;
       else begin
-        if ((value & 3) != 2) fail($sformatf("STATUS %04x during BIST, expected bist_busy and not ready", value));
+        if ((value & 16'h000f) != 16'h0002)
+          fail($sformatf("STATUS %04x during BIST, expected bist_busy alone of bits 3:0", value));
         if (bist_state == 0) fail("req_ready rose while STATUS shows BIST running");
         if (polls == 10) ring_write(REG_CONTROL, 3);
         if (polls == 12) ring_reset_pulse(1000.0);
@@ -683,6 +770,13 @@
       for (int t = 0; t < 16; t += 3) issue(s, t, CAT_SWEEP, ACCEPT);
     wait_answers();
     check_strips(0, "after BIST");
+    ring_expect(REG_STATUS, 16'h002f, 16'h002d, "STATUS after BIST and new strips");
+
+    // Clear the BIST results with rst_n
+    core_reset_begin();
+    #300.0;
+    core_reset_end();
+    ring_expect(REG_STATUS, 16'h002f, 16'h0001, "STATUS after rst_n following BIST");
     require(CAT_AFTER_BIST, 9, "requests after BIST");
   endtask
 
@@ -702,4 +796,143 @@
     if (cat_rejected[CAT_NEAR] == 0) fail("no request near the eviction boundary was rejected");
     require(CAT_FAR, 5, "tiles far past the boundary");
     require(CAT_INSIDE, 20, "tiles well inside the ring");
+  endtask
+
+  // Resets at scattered points of heavy traffic
+
+  // Read the strip just sent and a few of the one before, then check that the
+  // sensor FIFO never overflowed
+  task automatic read_back(int number, int older, int pulse);
+    int r;
+    wait_done(number);
+    r = m.find_record(number);
+    for (int t = 0; t < m.rec_tiles[r]; t++) issue(number, t, CAT_SWEEP, ACCEPT);
+    if (older >= 0) begin
+      r = m.find_record(older);
+      for (int t = 0; t < 4; t++) issue(older, m.rand_below(m.rec_tiles[r]), CAT_SWEEP, ACCEPT);
+    end
+    wait_answers();
+    ring_expect(REG_OVERFLOW, 16'hffff, 16'h0000, $sformatf("OVERFLOW after reset %0d", pulse));
+  endtask
+
+  // Settle a frame sent right after a reset, which the chip takes or drops as a whole
+  task automatic resolve_tentative(int number, bit numbered_from_zero);
+    int r, status, strips;
+    r = m.find_record(number);
+    wait_until(m.rec_done_max[r] + 100.0);
+    ring_read(REG_STATUS, status);
+    ring_read(REG_STRIPS, strips);
+    if ((status & 16'h0020) != 0 && (strips & 255) == number) begin
+      m.resolve_record(r, 1'b1);
+      note($sformatf("the frame at the first pclk after the reset was taken as strip %0d", number));
+    end else if (numbered_from_zero ? (status & 16'h0020) == 0 : (strips & 255) == (number + 255) % 256) begin
+      m.resolve_record(r, 1'b0);
+      note("the frame at the first pclk after the reset was dropped");
+    end else begin
+      fail($sformatf("STATUS %04x and STRIPS %04x after a frame at the first pclk, expected strip %0d or none",
+                     status, strips, number));
+      m.resolve_record(r, 1'b0);
+    end
+  endtask
+
+  task automatic test_reset_traffic();
+    int first, lines, kind, older;
+    stream_mode = STREAM_READY;
+
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      first = m.next_number;
+      frame(16, 512, (pulse % 2 == 0) ? PAT_MIX : PAT_NOISE, 0, 0, 16);
+      wait_closed(first);
+      kind = (pulse % 3 == 2) ? 1 : 0;
+      if (kind == 0) begin
+        // Reset the core while the first strip is compressed and the second fills
+        wait_until(m.rec_close[m.find_record(first)] + (40 + m.rand_below(4000)) * clk_period);
+        note($sformatf("rst_n pulse %0d", pulse));
+        core_reset_begin();
+        sensor_abort = 1;
+        #(200.0 + m.rand_below(400));
+        core_reset_end();
+        sensor_abort = 0;
+        for (int t = 0; t < 4; t++) issue(0, t * 9, CAT_AFTER_RESET, REJECT);
+        older = -1;
+      end else begin
+        // Reset the sensor side inside a line of the second strip
+        lines = 2 + m.rand_below(4);
+        wait_lines(first + 1, lines);
+        #(400.0 + m.rand_below(5000));
+        note($sformatf("sen_rst_n pulse %0d in line %0d", pulse, lines));
+        sensor_reset_begin();
+        #(200.0 + m.rand_below(400));
+        sensor_reset_end();
+        older = first;
+      end
+      wait_frames();
+
+      // Send the next frame at once and read it exactly. The few pclk cycles
+      // of gap let the FIFO write half leave its reset, since a frame start
+      // before that may be dropped.
+      frame_gap(8);
+      first = m.next_number;
+      frame(8, 256, PAT_MIX, 0, 0, 16);
+      read_back(first, older, pulse);
+    end
+
+    // Reset the core at many points of the compression of a narrow strip
+    for (int pulse = 0; pulse < 14; pulse++) begin
+      wait_frames();
+      first = m.next_number;
+      frame(8, 128, PAT_MIX, 0, 0, 16);
+      wait_closed(first);
+      wait_until(m.rec_close[m.find_record(first)] + (pulse * 79 % 1100 + m.rand_below(60)) * clk_period);
+      core_reset_begin();
+      #(100.0 + m.rand_below(200));
+      core_reset_end();
+      for (int t = 0; t < 4; t++) issue(0, t * 9, CAT_AFTER_RESET, REJECT);
+      wait_frames();
+      frame_gap(8);
+      first = m.next_number;
+      frame(8, 128, PAT_MIX, 0, 0, 16);
+      read_back(first, -1, 6 + pulse);
+    end
+
+    // Halt pclk between frames, reset the core and send a frame at the first pclk
+    wait_frames();
+    pclk_hold = 1;
+    #100.0;
+    note("rst_n with pclk halted");
+    core_reset_begin();
+    #500.0;
+    core_reset_end();
+    frame(8, 256, PAT_MIX, 0, F_TENTATIVE | F_IMMEDIATE, 16);
+    #50.0;
+    pclk_hold = 0;
+    wait_frames();
+    resolve_tentative(0, 1'b1);
+    first = m.next_number;
+    frame(8, 256, PAT_MIX, 0, 0, 16);
+    read_back(first, -1, 20);
+
+    // The same with sen_rst_n, whose strip numbering goes on
+    wait_frames();
+    pclk_hold = 1;
+    #100.0;
+    note("sen_rst_n with pclk halted");
+    sen_rst_n = 1'b0;
+    sensor_abort = 1;
+    m.abandon_filling();
+    frame_taken = 0;
+    #500.0;
+    sen_rst_n = 1'b1;
+    sensor_abort = 0;
+    first = m.next_number;
+    frame(8, 256, PAT_MIX, 0, F_TENTATIVE | F_IMMEDIATE, 16);
+    #50.0;
+    pclk_hold = 0;
+    wait_frames();
+    resolve_tentative(first, 1'b0);
+    first = m.next_number;
+    frame(8, 256, PAT_MIX, 0, 0, 16);
+    read_back(first, -1, 21);
+    require(CAT_SWEEP, 8 * 32 + 14 * 16, "strips after the resets");
+    require(CAT_AFTER_RESET, 4 * 18, "requests right after rst_n");
   endtask
