@@ -58,3 +58,35 @@ $(EQUIV_REPORT): $(SYNTH_NETLIST) tools/eqcheck/tbuf_chip.yaml
 .PHONY: synth sizing equivalence
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQUIV_REPORT)
+
+# Equivalence of the placed netlist, scan stitched, and the RTL. Scan is
+# compared in functional mode, with scan_en and test_mode held low. The bond
+# pads have no logic and no model, so they leave the copy.
+PLACED_DB ?= build/flow/3_place.odb
+EQUIV_PLACED_DIR = $(SYNTH_DIR)/eqcheck_placed
+
+# The checker compares pad cells as boxes, at their pins, so a constant on a
+# port stops at its pad. Both copies take a buffer for the pads of the held
+# inputs (p2c follows pad), which lets the constant reach the core.
+EQUIV_HELD_PADS = /sg13g2_IOPadIn u_pad_\(scan_en\|test_mode\) /,/;/ { s/sg13g2_IOPadIn/sg13g2_buf_1/; s/\.p2c(/.X(/; s/\.pad(/.A(/ }
+
+.PHONY: equivalence-placed
+equivalence-placed: $(EQUIV_REPORT) $(PLACED_DB)
+	rm -rf $(EQUIV_PLACED_DIR)
+	mkdir -p $(EQUIV_PLACED_DIR)/in
+	PNR=$(PNR) bash tools/write_netlist.sh $(PLACED_DB) $(EQUIV_PLACED_DIR)/in/tbuf_chip.v
+	sed -i '/^ *bondpad_70x70 /d' $(EQUIV_PLACED_DIR)/in/tbuf_chip.v
+	cp $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_PLACED_DIR)/in/
+
+# Pass the held inputs through their pads in both copies
+	for netlist in ref.v tbuf_chip.v; do \
+	  sed -i '$(EQUIV_HELD_PADS)' $(EQUIV_PLACED_DIR)/in/$$netlist; \
+	  test "$$(grep -c '^ *sg13g2_buf_1 u_pad_\(scan_en\|test_mode\) ' $(EQUIV_PLACED_DIR)/in/$$netlist)" = 2 || \
+	    { echo "equivalence-placed: the scan_en and test_mode pads are missing from $$netlist" >&2; exit 1; }; \
+	done
+
+# Write the job without the synthesis hints, with a budget for CI
+	sed -e 's|@KIT@|$(KIT)|g' -e '/^hints:/d' -e 's/^budget_wall_s:.*/budget_wall_s: 300/' \
+	  tools/eqcheck/tbuf_chip.yaml > $(EQUIV_PLACED_DIR)/job.yaml
+	echo "constants: {scan_en: 0, test_mode: 0}" >> $(EQUIV_PLACED_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_PLACED_DIR))" && $(EQUIV) --config job.yaml
