@@ -6,6 +6,11 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
+
+# Keep CI's synthesis and layout apart from any working build
+export SYNTH_DIR=$out/synth
+export FLOW_DIR=$out/flow
+export PLACED_DB=$FLOW_DIR/3_place.odb
 passed=0
 failed=0
 failures=()
@@ -54,7 +59,7 @@ step flow make ci-flow
 step equivalence make equivalence-placed
 
 # Constraints and taps on the placed design
-step signoff-early signoff_step "$out/signoff-early.out" --early build/flow/3_place.def --out "$out/signoff-early"
+step signoff-early signoff_step "$out/signoff-early.out" --early "$FLOW_DIR/3_place.def" --out "$out/signoff-early"
 
 echo
 if [ "$failed" -gt 0 ]; then
