@@ -14,8 +14,8 @@ Testbench
 The bench applies clk at the period given by ``+period_ns`` (11.75 ns by
 default), sen_pclk at 12.5 ns and ring_clk at 100 ns, with unrelated phases.
 sen_pclk can be stopped low, as a sensor may stop its clock. test_mode and
-scan_en stay low except in the test mode check of reset_traffic. One process
-serves each interface:
+scan_en stay low except in the two test mode checks of reset_traffic. One
+process serves each interface:
 
 * The sensor process sends frames from a queue, with 8 pclk of blanking
   between lines. It records every pixel of every frame that the chip takes,
@@ -190,10 +190,32 @@ those of the design review (Findings).
        compression of one strip while the next fills, with requests always
        waiting. After each rst_n, strip 0 is rejected. Each pulse is followed
        at once by a frame whose every tile is read, and OVERFLOW must stay 0.
-       Last, rst_n and then sen_rst_n are pulsed with sen_pclk stopped, and a
+       Then rst_n and then sen_rst_n are pulsed with sen_pclk stopped, and a
        frame starts at the first pclk edge after it, taken or dropped as a
-       whole as STATUS and STRIPS tell.
+       whole as STATUS and STRIPS tell. Last comes the scan flush described
+       below.
      - L3
+
+Scan flush
+----------
+
+The last step of reset_traffic checks the test multiplexers in front of
+pix_data, on the RTL as well as on the stitched netlist. The bench first reads
+the tile of the last strip whose pixel 63 has the most bits set, and requires
+pix_data to hold a nonzero value after the answer (0xff with seed 1). A
+multiplexer that ignores test_mode would show this value in test mode.
+
+test_mode and scan_en then rise together with sen_data at 0 and stay high for
+1168 clk cycles. Because no chain holds more than 1,100 registers, pix_data
+must read 0 at every falling clk edge from cycle 1104 on (64 samples). In the
+RTL the scan-out inputs are tied low, and in the netlist the chains hold
+zeros by then. pix_clk must stay low throughout. The other outputs are not
+judged during the flush, since in the netlist they follow the chain contents.
+
+scan_en and then test_mode fall, and all three resets are asserted for 1.5 us,
+because the flush leaves the netlist's registers at 0 rather than at their
+reset values. CONTROL must then read 0x0001, and a new one-strip frame must be
+numbered 0 and read back exactly, with OVERFLOW at 0.
 
 Clamp tiles
 -----------
@@ -261,33 +283,41 @@ Results
 -------
 
 On the RTL in Verilator every run passes, and all eleven together take about
-29 s:
+34 s on a busy machine:
 
 ============= ======== ==================================================
 Run           Time     Result
 ============= ======== ==================================================
-workload      2.0 s    pass, readout_rate_pct 100, sensor_overflows 0
-latency       0.1 s    pass, read_latency_cycles 15
-strips        1.0 s    pass
+workload      2.6 s    pass, readout_rate_pct 100, sensor_overflows 0
+latency       0.2 s    pass, read_latency_cycles 15
+strips        0.9 s    pass
 tiles         1.2 s    pass
-narrow        1.2 s    pass
-reset_core    0.7 s    pass
-reset_sensor  2.9 s    pass
+narrow        1.3 s    pass
+reset_core    0.9 s    pass
+reset_sensor  2.8 s    pass
 reset_ring    0.6 s    pass
-bist          7.1 s    pass, BIST done within 228426 cycles
-evict         5.1 s    pass, 44 boundary requests answered, 102 rejected
-reset_traffic 6.0 s    pass
+bist          9.3 s    pass, BIST done within 228426 cycles
+evict         5.6 s    pass, 44 boundary requests answered, 102 rejected
+reset_traffic 8.0 s    pass, pix_data 0xff before the scan flush, 0 after
 ============= ======== ==================================================
 
 The first pixel leaves 7 cycles plus one for each stored word after the
 accepting edge, and 6 cycles for a flat tile. Only raw tiles take the 15
 cycles that the specification gives for every tile.
 
-In the four-state simulator every run passes as well, in 61 s for all eleven.
+In the four-state simulator every run passes as well, in 42 s for all eleven.
 
 The sign-off mutant analysis catches 25 of 30 mutants in the draw over all
 modules (26 are required) and 17 of 20 in control logic (14 are required).
-The survivors are:
+The scan flush of reset_traffic now catches the test multiplexer of
+pix_data[1] that ignores test_mode.
+
+The count over all modules depends on the compressor's output word count
+without reset. The analysis sets that mutant aside by rule when its proof
+ends within the analysis's time limit of 15 s of processor time, and draws
+another, which the bench catches. That gives 26 of 30. On a busy machine the
+proof does not end in time, and the mutant counts as a survivor, as in the
+25 of 30 above. The survivors are:
 
 ========================= ===================================================
 Mutant                    Why the bench does not catch it
@@ -301,8 +331,6 @@ inverted                  which lies inside the window where sen_data, fval
                           and lval are valid (5.6 ns after the rising edge
                           until the next one), so nothing changes at the
                           pins.
-Test mux of pix_data[1]   Visible only on pix_data in test mode, which the
-ignores test_mode         bench does not judge.
 Read pointer synchronizer Stopping sen_pclk through rst_n and sen_rst_n did
 stage of the pixel FIFO   not show it. The stage reloads from the cleared
 without reset             pointer before the FIFO write half leaves reset.
@@ -313,10 +341,12 @@ bist_done without its     STATUS reads exactly in every phase of one BIST
 idle term                 do not show it. A second BIST after the first may.
 Ring writer loads the     Not shown by two strips compressed back to back
 tile header every cycle   with every tile read.
+Compressor output word    Survives when it is not set aside (see above).
+count without reset
 ========================= ===================================================
 
-Not checked by the bench: scan shift and capture and the pix_data pins in
-test mode (the chains are stitched only in the layout, and the gate-level
-runs use the stitched netlist), the pin timing, a failing macro in BIST (the
+Not checked by the bench: scan shift of values other than zeros and scan
+capture (the chains are stitched only in the layout, and the gate-level runs
+use the stitched netlist), the pin timing, a failing macro in BIST (the
 bench cannot reach the macros), and that the march takes one macro at a time
 (R2 is covered only by BIST completing in the expected time).

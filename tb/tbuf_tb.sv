@@ -118,6 +118,7 @@ module tbuf_tb;
     xcheck_ring = 0;
     core_in_reset = 1;
     core_reset_cycle = 0;
+    scan_test = 0;
     sensor_abort = 0;
     frame_taken = 0;
     capture_model = 1;

@@ -13,6 +13,7 @@
   bit      xcheck_ring;
   bit      core_in_reset;
   longint  core_reset_cycle;
+  bit      scan_test;
 
   function automatic void fail(string message);
     errors++;
@@ -371,7 +372,7 @@
 
     // Take and present requests at each rising req_clk edge
     accepted = 0;
-    if (req_clk === 1'b1 && req_clk_seen == 1'b0 && !core_in_reset) begin
+    if (req_clk === 1'b1 && req_clk_seen == 1'b0 && !core_in_reset && !scan_test) begin
       req_edges++;
       if (ready_before) ready_edges++;
       if (req_valid === 1'b1 && ready_before) begin
@@ -407,14 +408,14 @@
     end
 
     // Check quiet outputs during rst_n
-    if (core_in_reset && cycle - core_reset_cycle > 4) begin
+    if (core_in_reset && !scan_test && cycle - core_reset_cycle > 4) begin
       if (req_ready !== 1'b0) fail("req_ready not low during rst_n");
       if (req_clk !== 1'b0) fail("req_clk not held low during rst_n");
       if (pix_valid !== 1'b0 || pix_error !== 1'b0) fail("pixel beat during rst_n");
     end
 
     // Check answers
-    if (!core_in_reset) begin
+    if (!core_in_reset && !scan_test) begin
       if (pix_valid === 1'b1 && pix_error === 1'b1) fail("pix_valid and pix_error both high");
       else if (pix_valid === 1'b1 || pix_error === 1'b1) check_beat();
       if (answer_q.size() > 0 && cycle - last_progress > 1500) begin

@@ -139,8 +139,7 @@
   endtask
 
   // Sample pix_clk a quarter period after every clk edge, with test_mode high
-  // and then low again. Scan outputs on pix_data are not checked, because the
-  // chains exist only in the netlist.
+  // and then low again
   task automatic check_test_mode();
     int high_seen, low_seen;
     high_seen = 0;
@@ -935,4 +934,99 @@
     read_back(first, -1, 21);
     require(CAT_SWEEP, 8 * 32 + 14 * 16, "strips after the resets");
     require(CAT_AFTER_RESET, 4 * 18, "requests right after rst_n");
+    check_scan_flush();
+  endtask
+
+  // Shift zeros through the scan chains with pix_data left nonzero by an
+  // answer, so that a test multiplexer stuck on the functional side shows.
+  // Every domain is reset afterwards, because the flush leaves the netlist's
+  // registers at 0 rather than at their reset values.
+  task automatic check_scan_flush();
+    int strip, r, tile, most, ones, clock_high, data_wrong, first;
+    bit [511:0] pixels;
+    logic [7:0] last_pixel, wrong_value;
+
+    // Read the tile of the last strip whose last pixel has the most bits set
+    stream_mode = STREAM_OFF;
+    wait_answers();
+    wait_frames();
+    strip = m.next_number - 1;
+    r = m.find_record(strip);
+    tile = 0;
+    most = -1;
+    for (int t = 0; t < m.rec_tiles[r]; t++) begin
+      pixels = m.tile_pixels(r, t);
+      ones = $countones(pixels[511:504]);
+      if (ones > most) begin
+        most = ones;
+        tile = t;
+        last_pixel = pixels[511:504];
+      end
+    end
+    issue(strip, tile, CAT_SWEEP, ACCEPT);
+    wait_answers();
+    repeat (4) @(negedge clk);
+    if (pix_data === 8'h00 || $isunknown(pix_data)) begin
+      fail($sformatf("pix_data reads %02x after strip %0d tile %0d ended on %02x, so the scan flush cannot show a stuck test multiplexer",
+                     pix_data, strip, tile, last_pixel));
+    end else begin
+      note($sformatf("pix_data reads %02x after strip %0d tile %0d", pix_data, strip, tile));
+    end
+
+    // Shift zeros for more than the longest chain
+    scan_test = 1;
+    xcheck_core = 0;
+    xcheck_ring = 0;
+    sen_data = 8'h00;
+    @(negedge clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    clock_high = 0;
+    data_wrong = 0;
+    wrong_value = 8'h00;
+    for (int shift = 0; shift < 1104 + 64; shift++) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      if (shift >= 2 && pix_clk !== 1'b0) clock_high++;
+      @(negedge clk);
+      #(clk_period / 4.0);
+      if (shift >= 2 && pix_clk !== 1'b0) clock_high++;
+      if (shift >= 1104 && pix_data !== 8'h00) begin
+        if (data_wrong == 0) wrong_value = pix_data;
+        data_wrong++;
+      end
+    end
+    if (clock_high > 0) fail($sformatf("pix_clk not held low during the scan flush (%0d samples)", clock_high));
+    if (data_wrong > 0)
+      fail($sformatf("pix_data reads %02x after 1104 shift cycles of zeros (%0d of 64 samples nonzero)", wrong_value, data_wrong));
+    else note("pix_data reads 00 after 1104 shift cycles of zeros and for 64 more");
+
+    // Leave test mode and reset all three domains
+    @(negedge clk);
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (2) @(negedge clk);
+    core_reset_begin();
+    sensor_reset_begin();
+    ring_rst_n = 1'b0;
+    scan_test = 0;
+    #700;
+    xcheck_core = 1;
+    xcheck_ring = 1;
+    #800;
+    @(posedge ring_clk);
+    #20;
+    ring_rst_n = 1'b1;
+    sensor_reset_end();
+    #3.3;
+    core_reset_end();
+    repeat (4) @(posedge ring_clk);
+
+    // Read a new strip exactly
+    ring_expect(REG_CONTROL, 16'hffff, 16'h0001, "CONTROL after the scan flush");
+    frame_gap(8);
+    first = m.next_number;
+    frame(8, 256, PAT_MIX, 0, 0, 16);
+    read_back(first, -1, 22);
   endtask
