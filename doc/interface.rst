@@ -124,8 +124,9 @@ clock domain at the start bit of every frame. While the core is in reset they
 read 0. The overflow count is cleared by rst_n and sen_rst_n.
 
 The host finds readable strips from STRIPS: the last completed strip number
-``L`` and the 29 before it (mod 256) are complete, unless a reset, the end of
-BIST or an abandoned strip intervened.
+``L`` and the 28 before it (mod 256) are complete, unless a reset, the end of
+BIST or an abandoned strip intervened. Strip ``L - 29`` is readable too,
+except in a short window around the start of a new strip.
 
 Requests that meet
 ------------------

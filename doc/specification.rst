@@ -75,7 +75,8 @@ estimate. Each tile slot adds only about 1,000 cells, so the difference lies
 in the units themselves: the codec's bit-plane buffers and the slot table are
 smaller than the estimate assumed, and no logic is added to reach a size.
 The readout rate of one pixel per cycle holds at every value from 2 to 4,
-because a tile is fetched in at most 15 cycles and rebuilt in 64.
+because a tile is fetched in at most 15 cycles after the fetches ahead of
+it and rebuilt in 64.
 
 Clocks
 ------
@@ -166,8 +167,8 @@ A strip is eight lines. The strip number is an 8-bit counter that runs across
 frames. It is 0 after rst_n or the end of BIST and advances by one each time a
 strip is started, that is, at the first pixel written into it. The slot of a
 strip is ``strip[4:0]`` and its tag is ``strip[7:5]``. Because the count runs
-across frames, the 30 most recent completed strips stay readable whatever the
-frame height.
+across frames, the recent completed strips stay readable whatever the frame
+height.
 
 The strip writer packs eight pixels of a line into a 64-bit word (pixel at
 column ``8*c + i`` in bits ``8*i+7:8*i``) and writes it at word address
@@ -299,7 +300,10 @@ complete) by rst_n and at the end of BIST. A slot becomes unavailable when the
 strip writer starts a strip with that slot, and complete again, with the new
 tag and tile count, when that strip's last directory entry is written. The
 strip being filled and the strip being compressed are therefore never
-readable, and the 30 most recent completed strips are.
+readable. The 29 most recent completed strips always are, and the 30th is
+too except in the short window in which the last entry of one strip is still
+being written while a new strip starts, when three slots are unavailable at
+once.
 
 A request names ``req_strip[7:0]`` and ``req_tile[6:0]``. It is rejected when
 any of these holds:
@@ -312,8 +316,11 @@ any of these holds:
    ``W`` the write pointer at the check.
 
 The guard margin of 32 words covers every word the writer can assign between
-the check and the last bank read of the fetch (at most one word per cycle over
-12 cycles), with room to spare. A valid slot is never older than 32 strips of
+the check and the last bank read of the fetch. A fetch can wait behind the
+fetches of earlier requests, so its first read comes at most
+``1 + 6 * (READ_TILES - 1)`` edges after its check, and the writer assigns at
+most one word per edge. At READ_TILES = 4 that needs 18 words, so 32 leaves 14
+to spare. The Murphi pipeline model confirms this bound at its size. A valid slot is never older than 32 strips of
 at most 1024 words, so the 16-bit distance is never ambiguous. The Murphi model
 of the protocol (model/murphi) checks that no word is overwritten before it is
 read, that no answer comes from another strip, that responses leave in order
@@ -338,8 +345,9 @@ request (edge 0):
 ===== ================================================================
 Edge  Action
 ===== ================================================================
-0     Request registered; slot table read
-1     Directory macro samples the entry address
+0     Request registered
+1     Directory macro samples the entry address; slot table row
+      checked and registered
 2     Entry registered
 3     Checks and eviction guard registered, fetch starts
 4     Word 0 address in its bank port's input register
