@@ -6,8 +6,10 @@ SHELL := bash
 
 include tools/tools.mk
 -include mk/model.mk
+include mk/ci.mk
 
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 PYTHON ?= python3
 FLOW_DIR ?= build/flow
 PICTURE_VIEWER ?= openroad
@@ -15,6 +17,7 @@ PICTURE_VIEWER ?= openroad
 # How the layout program runs a script; the program itself comes from the
 # tool include
 PNR_RUN ?= $(PNR_EXE) -exit -no_init -threads $(THREADS)
+PNR_ROUTE_RUN ?= $(PNR_EXE) -exit -no_init -threads $(ROUTE_THREADS)
 PNR_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST)
 
 FLOW_COMMON = flow/common.tcl flow/settings.tcl flow/pads.tcl
@@ -22,7 +25,16 @@ FLOORPLAN_DB = $(FLOW_DIR)/2_1_floorplan.odb
 SCAN_DB = $(FLOW_DIR)/2_2_scan.odb
 PDN_DB = $(FLOW_DIR)/2_3_pdn.odb
 PLACE_DB = $(FLOW_DIR)/3_place.odb
+CTS_DB = $(FLOW_DIR)/4_cts.odb
+FINAL_DB = $(FLOW_DIR)/6_final.odb
+ECO_DB = $(FLOW_DIR)/7_eco.odb
+CHIP_GDS = $(FLOW_DIR)/tbuf_chip.gds
 MODES = func bist shift
+KLAYOUT ?= klayout
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+DIE_SIZE = $(shell sed -n 's/^set die_size \([0-9.]*\).*/\1/p' flow/settings.tcl)
 
 # Stamps hold the content hash of a stage's inputs and change only when that
 # content does, so a stage reruns on new content and never on a new date.
@@ -36,6 +48,12 @@ endef
 define run_stage
 	@echo "running $(1)"
 	$(PNR_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+# Routing runs on its own thread count
+define run_route_stage
+	@echo "running $(1) on $(ROUTE_THREADS) threads"
+	$(PNR_ENV) THREADS=$(ROUTE_THREADS) $(PNR_ROUTE_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
 .PHONY: FORCE
@@ -53,7 +71,7 @@ $(FLOW_DIR)/scan.sum: $(FLOORPLAN_DB) flow/scan_swap.tcl $(FLOW_COMMON) FORCE
 $(SCAN_DB): $(FLOW_DIR)/scan.sum
 	$(call run_stage,scan_swap)
 
-$(FLOW_DIR)/pdn.sum: $(SCAN_DB) flow/pdn.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/pdn.sum: $(SCAN_DB) flow/pdn.tcl flow/pad_straps.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(PDN_DB): $(FLOW_DIR)/pdn.sum
@@ -75,17 +93,92 @@ $(FLOW_DIR)/timing_3_place.txt: $(FLOW_DIR)/timing.sum
 	done
 	cat $(FLOW_DIR)/timing_3_place_*.sum | tee $@
 
+# Clock trees and repair, then the forwarded outputs' margin at the fast corner
+$(FLOW_DIR)/cts.sum: $(PLACE_DB) flow/cts.tcl flow/forward.tcl $(FLOW_COMMON) constraints/tbuf.sdc FORCE
+	$(stamp)
+
+$(CTS_DB): $(FLOW_DIR)/cts.sum
+	$(call run_stage,cts)
+	$(call run_stage,forward)
+
+# Clock report at both corners, one corner a session
+$(FLOW_DIR)/clocks.sum: $(CTS_DB) flow/report_clocks.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/clocks_4_cts.txt: $(FLOW_DIR)/clocks.sum
+	@for corner in slow fast; do \
+	  STAGE=4_cts CORNER=$$corner $(PNR_ENV) $(PNR_RUN) flow/report_clocks.tcl > $(FLOW_DIR)/report_clocks_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/report_clocks_$$corner.log; exit 1; }; \
+	done
+	cat $(FLOW_DIR)/clocks_4_cts_func_slow.sum $(FLOW_DIR)/clocks_4_cts_func_fast.sum | tee $@
+
+$(FLOW_DIR)/route.sum: $(CTS_DB) flow/route.tcl $(FLOW_COMMON) constraints/tbuf.sdc FORCE
+	$(stamp)
+
+$(FINAL_DB): $(FLOW_DIR)/route.sum
+	$(call run_route_stage,route)
+
+# GDS: cells merged into the routed DEF, then the kit's seal ring and a tile
+# fill of our own. The merge runs in the DEF's folder, so that its vias keep
+# their geometry. The kit's fill script had not finished the metal layers of
+# this die after 21 minutes, and its Activ step is slower still.
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef,$(PLATFORM_DIR)/lef/sg13g2_io.lef,$(PLATFORM_DIR)/lef/bondpad_70x70.lef,$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef,$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef,$(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds,$(PLATFORM_DIR)/gds/sg13g2_io.gds,$(PLATFORM_DIR)/gds/bondpad_70x70.gds,$(SRAM_DIR)/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds,$(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds,$(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds
+KIT_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+
+FILL_MARGIN = $(shell awk '/^set (seal_ring_space|bond_pad_size|pad_height) /{sum += $$3} END {print sum + 2}' flow/settings.tcl)
+
+$(FLOW_DIR)/finish.sum: $(FINAL_DB) flow/stream_gds.py flow/fill.py FORCE
+	$(stamp)
+
+$(CHIP_GDS): $(FLOW_DIR)/finish.sum
+	@echo "merging the cells into $(FLOW_DIR)/tbuf_chip_merged.gds"
+	cd $(FLOW_DIR) && $(KLAYOUT) -zz -r $(CURDIR)/flow/stream_gds.py -rd def=6_final.def -rd out=tbuf_chip_merged.gds \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs=$(GDS_LEFS) -rd gds=$(GDS_CELLS) > stream.log 2>&1 || { tail -20 $(FLOW_DIR)/stream.log; exit 1; }
+	@echo "adding the seal ring"
+	cd $(FLOW_DIR) && $(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=tbuf_chip_merged.gds -rd output=tbuf_chip_sealed.gds > sealring.log 2>&1 || { tail -20 $(FLOW_DIR)/sealring.log; exit 1; }
+	@echo "filling inside the pad ring"
+	cd $(FLOW_DIR) && $(KLAYOUT) -zz -r $(CURDIR)/flow/fill.py -rd input=tbuf_chip_sealed.gds -rd output=tbuf_chip_filled.gds \
+	  -rd margin=$(FILL_MARGIN) > fill.log 2>&1 || { tail -20 $(FLOW_DIR)/fill.log; exit 1; }
+	cat $(FLOW_DIR)/fill.log
+	mv $(FLOW_DIR)/tbuf_chip_filled.gds $@
+	@echo "wrote $@"
+
+# ECO round on the routed design
+$(FLOW_DIR)/eco.sum: $(FINAL_DB) flow/eco.tcl $(FLOW_COMMON) constraints/tbuf.sdc FORCE
+	$(stamp)
+
+$(ECO_DB): $(FLOW_DIR)/eco.sum
+	$(call run_route_stage,eco)
+
+# Whole sign-off in its own folder, so that it can run in the background
+# while other checks write to the default one. SIGNOFF_ONLY narrows it.
+SIGNOFF_DIR ?= build/signoff-run
+SIGNOFF_CORES ?= 8
+SIGNOFF_ONLY ?=
+signoff-run: $(CHIP_GDS)
+	mkdir -p $(dir $(SIGNOFF_DIR))
+	@echo "signoff running into $(SIGNOFF_DIR), log $(SIGNOFF_DIR).log"
+	signoff run signoff/tbuf.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) > $(SIGNOFF_DIR).log 2>&1 || { tail -40 $(SIGNOFF_DIR).log; exit 1; }
+	tail -40 $(SIGNOFF_DIR).log
+
 .PHONY: floorplan scan pdn place timing picture check-floorplan check-floorplan-bad ci-flow test
+.PHONY: cts clocks route finish gds eco signoff-run
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
 timing: $(FLOW_DIR)/timing_3_place.txt
+cts: $(CTS_DB)
+clocks: $(FLOW_DIR)/clocks_4_cts.txt
+route: $(FINAL_DB)
+finish gds: $(CHIP_GDS)
+eco: $(ECO_DB)
 
-# Layout picture for the README, drawn from the placed DEF
+# Layout picture for the README, drawn from the routed DEF
 picture: doc/layout.png
-doc/layout.png: $(PLACE_DB) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_place.def IMAGE=$@ \
+doc/layout.png: $(FINAL_DB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/6_final.def IMAGE=$@ \
 	  $(PICTURE_VIEWER) -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
 # The floorplan's own check, and the bad case that it must refuse

@@ -127,8 +127,8 @@ Part                Layer        Width   Pitch     Current it carries
 =================== ============ ======= ========= ===========================
 Core ring           TopMetal1,   10 um   4 um gap  31 mA from each pad, of
                     TopMetal2                      105 mA allowed
-Pad straps          TopMetal1,   25 um   two a     31 mA from each pad, of
-                    TopMetal2            pad       at least 375 mA allowed
+Pad straps          TopMetal1,   8 to    one or    31 mA from each pad, of
+                    TopMetal2    25 um   two a pad 90 mA or more allowed
 Mesh, vertical      TopMetal1    6 um    100 um    a few mA, of 63 mA allowed
 Mesh, horizontal    TopMetal2    6 um    100 um    a few mA, of 67 mA allowed
 Cell rails          Metal1       0.44 um 3.78 um   under 0.03 mA, of 0.3 mA
@@ -229,6 +229,24 @@ signoff-run  build/signoff-run/          the whole sign-off
 ============ =========================== ===================================
 
 A stage reruns when the content of its inputs changes, not their dates.
+Routing runs on 8 threads and every other stage on 4.
+
+``make finish`` streams ``6_final.def`` into GDS from its own folder, so that
+the DEF's vias keep their geometry, and replaces each cell's abstract with
+its layout from the kit (cells, pads, bond pad and the three SRAMs). It then
+adds the kit's seal ring and a tile fill of every metal, Activ and GatPoly
+inside the pad ring. The SRAMs get no fill. Activ and GatPoly tiles go only
+where no cell stands, around the core, in the macro halos and in the
+channels.
+
+``make eco`` repairs the routed design once the first full sign-off has
+run. It reads that run's parasitics from
+``build/signoff-run/parasitics/`` (``SIGNOFF_PARASITICS`` names another
+folder) and falls back to the flow's own extraction without them. New and
+resized cells are legalized with every other cell held in place, the wires
+of their nets are removed and routed again, and fill and antenna repair
+follow. ``make signoff-run`` runs the whole sign-off into
+``build/signoff-run/`` (``SIGNOFF_ONLY`` narrows it to some checks).
 ``make check-floorplan`` holds the placed design to this floorplan, and
 ``make check-floorplan-bad`` shows that the check refuses a bad case.
 ``make picture`` draws the routed chip into this folder. The clock trees are

@@ -10,11 +10,11 @@ set block [ord::get_db_block]
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core ring, mesh and cell rails
-# pdngen joins the ring to the pads' supply bus at every mesh strap that
-# meets the pad ring, fillers and signal pads included.
+# The ring is not joined to the pad ring's supply bus: the pad straps below
+# feed it from the core supply pads alone.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers $grid_layers -widths $core_ring_width \
-  -spacings $core_ring_spacing -core_offsets $core_ring_offset -connect_to_pads
+  -spacings $core_ring_spacing -core_offsets $core_ring_offset
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $mesh_width -pitch $mesh_pitch \
   -offset $mesh_offset -extend_to_core_ring
@@ -115,5 +115,14 @@ foreach pair [find_macros $bank_master $bank_pattern] {
   }
 }
 puts "bank via stacks: kept $kept shapes, removed $removed"
+
+source flow/pad_straps.tcl
+
+# Check that the grid holds together from the pads
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} connected] || !$connected} {
+    error "the $net grid is not connected"
+  }
+}
 
 save_stage 2_3_pdn

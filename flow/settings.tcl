@@ -20,6 +20,12 @@ set lib_files [list \
   $platform_dir/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
   $platform_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
   $sram_lib_dir/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_lib_files [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $io_lib_dir/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $platform_dir/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $platform_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $sram_lib_dir/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Floorplan
@@ -88,3 +94,26 @@ set place_pad_cells 1
 set wns_goal -0.59
 set modes {func bist shift}
 set sdc_file constraints/tbuf.sdc
+
+# Clock tree and repair
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set setup_margin 0.05
+set hold_margin 0.05
+set sram_hold_margin 0.1
+set hold_uncertainty 0.05
+set slew_margin 30
+set req_clk_pad u_pad_req_clk
+set pix_clk_pad u_pad_pix_clk
+set forward_outputs {pix_valid pix_error pix_data[*] req_ready}
+set forward_margin 0.65
+set forward_route_allowance 0.1
+set forward_delay_cell sg13g2_dlygate4sd1_1
+
+# Routing
+# Metal2 is kept lightest, because crowding it slows detailed routing most.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 5400

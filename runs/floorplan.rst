@@ -96,3 +96,41 @@ Still open after this run:
   area.
 * The scan chains were traced by the floorplan check but not shifted in
   simulation.
+
+Pad straps from the supply pads, 2026-12-21
+-------------------------------------------
+
+The core ring was joined to the pad ring's supply bus by ``add_pdn_ring
+-connect_to_pads``, so every filler and signal pad fed the ring and the
+sign-off drop analysis, which takes the pads as sources, had no single path
+to judge. The ring is now built without that option, and the power grid
+script draws straps from the ten core supply pads' own pins. VDD, the outer
+conductor, is reached on TopMetal2 from the pad's TopMetal2 pin. VSS starts
+on the pad's TopMetal1 pin and crosses the VDD conductor on the other top
+layer, with TopVia2 arrays where the layers change. Each strap is at most
+25 um wide and keeps 5 um from the other net's mesh straps.
+
+.. code-block:: text
+
+   [WARNING PSM-9098] Cut off from the main part of net VDD: 1 part(s) with 0 cell and 28 block pins.
+   pad strap u_pad_vss_s    south TopMetal1 2 straps
+   pad strap u_pad_vss_e1   east  TopMetal2 1 straps
+   pad straps: 19
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+The warning is pdngen's own check, before the straps are drawn. u_pad_vss_e1
+has one strap, because a VDD mesh strap passes over the other half of it.
+
+=============================== ================ ==================
+Grid                            Feeds the ring   check_power_grid
+=============================== ================ ==================
+``-connect_to_pads``            pad ring bus     clean
+Straps from the supply pads     10 pads, 19      clean
+                                straps
+=============================== ================ ==================
+
+The placed timing did not move (WNS +1.32 ns in func and bist, on the
+netlist of that day with 23,723 cells). The drop itself was not measured
+here. The sign-off sources of three VDD pads (u_pad_vdd_w, u_pad_vdd_e0 and
+u_pad_vdd_e1) lie 49 um past the pads' centres, where no strap runs.

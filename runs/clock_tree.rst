@@ -1,0 +1,142 @@
+Clock tree runs
+===============
+
+Every run here starts from the placed design of 2026-12-21 (23,723 cells
+before placement, 8005 scan flops in eight chains). Latency and spread are
+those of the clock report, at the slow corner with wires estimated from the
+placement. The spread counts registers only, without clock gates.
+
+Distance between buffers, 2026-12-21
+------------------------------------
+
+The first tree was built with a leaf size of 8, a distance of 160 um between
+buffers, 60 um clusters and a skew limit of 0.15 ns. It chained buffers and
+inverters across the core centre to balance the gated branches:
+
+.. code-block:: text
+
+   [INFO CTS-0018]     Created 4042 clock buffers.
+   [INFO CTS-0017]     Max level of the clock tree: 69.
+   [INFO CTS-0901]  Latency 5178.4 - 5654.1 ps, skew 475.7 ps, largest slew at a register 83.7 ps, wire 280026 um
+
+Four variants were then built side by side in the same session set-up, each
+with a leaf size of 8 and the skew limit of 0.15 ns:
+
+========================================== ======= ====== ============= ==========
+Variant                                    Buffers Levels Latency       Builder's
+                                                          (ns)          skew (ns)
+========================================== ======= ====== ============= ==========
+distance 160 um, 60 um clusters            4042    69     5.18 to 5.65  0.48
+no distance, no cluster size limit         1812    23     3.40 to 3.97  0.58
+no distance, -no_insertion_delay           1733    23     2.21 to 4.02  1.81
+distance 300 um, 100 um clusters           2511    39     3.91 to 4.46  0.55
+no distance, buffers only (no inverters)   1663    20     3.40 to 4.04  0.64
+========================================== ======= ====== ============= ==========
+
+The builder's skew counts the clock gates, which it drives early on purpose.
+Among the registers alone the second variant spreads by 0.12 ns (3.37 to
+3.50 ns), and its 28 SRAM clock pins lie 0.03 to 0.06 ns ahead of the
+registers' mean. It is the one kept: no distance between buffers, and the
+SRAM pins left on the tree. The buffers-only variant came close, with a
+spread of 0.13 ns, but gave no gain for its longer latency.
+
+The shift mode was checked on the same tree: with the test muxes passing
+clk, the 8021 registers spread by 0.18 ns.
+
+req_clk divider, 2026-12-21
+---------------------------
+
+After the tree, the request inputs missed setup by 1.6 ns. Their budget
+counts from req_clk at its pad, and req_clk's latency there was 11.1 ns:
+3.6 ns of tree, 2.0 ns of wire from the divider in the spine to the west
+pads, and 4.8 ns of output pad into 10 pF.
+
+.. code-block:: text
+
+   divider at 1599840 1300320 sg13g2_sdfrbpq_1
+   u_core/u_clock_reset/req_clk$_DFF_P_/Q max_rise 4.451869
+   u_pad_req_clk/c2p max_rise 6.387779
+   u_pad_req_clk/pad max_rise 11.144517
+
+The clock tree step now moves the divider and the two inverters between it
+and the pad into the rows south of the west bank column, next to the pad,
+before the tree is built.
+
+========================== ================ ===================== ==============
+Run                        req_clk latency  Request input setup   After repair
+                           at the pad       before repair         (func, slow)
+========================== ================ ===================== ==============
+Divider in the spine       11.15 ns         -1.60 ns              -0.60 ns
+Divider beside the pad     9.34 ns          met                   +0.00 ns
+========================== ================ ===================== ==============
+
+Repair at both corners, 2026-12-21
+----------------------------------
+
+The repair loads the three modes at the slow and fast corners together. It
+met setup and hold in func and bist at both corners. In shift mode 17
+request inputs kept a hold miss of 1.5 ns at the slow corner:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 2687 hold buffers.
+   [INFO RSZ-9488] 17 endpoints that miss hold take setup slack, which setup repair has to win back.
+   scene shift_slow
+   clk                                    -1.50
+
+Their shift-mode input delay is 0 ns against clk with no reference pin, so
+they must arrive after the 3 ns of tree. The same paths have little setup
+slack in func mode against req_clk. The flow cannot meet both, and the
+constraints need the tree's mean arrival as the reference of those inputs.
+Most of the hold buffers pad the SRAM inputs, which need about 1 ns at the
+slow corner.
+
+Pixel clock gate, 2026-12-21
+----------------------------
+
+The placer had put the pixel clock gate at (2496.5, 400.7) um, beside the
+pix_clk pad, by itself. The clock tree step now puts it there on purpose,
+on the core edge above the pad's centre, so that a new netlist cannot pull
+it into the spine. On the netlist of the day the forwarded outputs did not
+move:
+
+============================ ================ ================
+Run                          pix_* hold, fast pix_* setup, slow
+============================ ================ ================
+Gate where the placer put it 0.45 ns          2.03 ns
+Gate put above its pad       0.44 ns          1.94 ns
+============================ ================ ================
+
+Both figures are at the clock tree stage, each corner timed alone.
+
+Forwarded output margin, 2026-12-21
+-----------------------------------
+
+The repair at both corners met hold at the pixel outputs, but by less than
+the design review's 0.65 ns: timed at the fast corner alone, pix_data[7]
+carried 0.49 ns against pix_clk (0.444 ns of hold slack and 0.05 ns of
+uncertainty). The clock tree step now pads each forwarded output in a
+session of the fast corner alone, one sg13g2_dlygate4sd1_1 at a time in
+front of its pad, until the hold slack reaches 0.60 ns.
+
+.. code-block:: text
+
+   pix_data[7]  hold  0.444 ns, then  0.611 ns with 2 delay cells
+   pix_data[6]  hold  0.521 ns, then  0.675 ns with 2 delay cells
+   req_ready    hold  0.971 ns, then  0.971 ns with 0 delay cells
+   forwarded outputs: 16 delay cells
+
+============ ================ ================ ============
+Outputs      Worst hold, fast Worst hold, fast Delay cells
+             before           after
+============ ================ ================ ============
+pix_data     0.444 ns         0.611 ns         16
+pix_valid    0.643 ns         0.643 ns         0
+pix_error    1.000 ns         1.000 ns         0
+req_ready    0.971 ns         0.971 ns         0
+============ ================ ================ ============
+
+After routing, the flow's extraction read 0.560 ns of hold at pix_data[7],
+so the routes had taken 0.05 ns of the margin. The step now aims 0.1 ns
+higher, at 0.70 ns. The pixel outputs kept 2.0 ns of setup at the slow
+corner after the first padding.
