@@ -88,8 +88,8 @@ to_ns = "power_end_ns"
 
 # Feed the grid at the five core supply pads of each net, on the straps that
 # run from each pad's pin (u_pad_vdd_* and u_pad_vss_*) to the core ring
-sources.VDD = [["TopMetal2", 3849.25, 740.0], ["TopMetal2", 3849.25, 2494.0], ["TopMetal2", 2590.34, 3849.25],
-               ["TopMetal2", 2090.34, 300.75], ["TopMetal2", 300.75, 2491.18]]
+sources.VDD = [["TopMetal2", 3850.0, 740.0], ["TopMetal2", 3850.0, 2494.0], ["TopMetal2", 2590.34, 3849.25],
+               ["TopMetal2", 2090.34, 300.75], ["TopMetal2", 300.0, 2491.0]]
 sources.VSS = [["TopMetal2", 3840.0, 1641.18], ["TopMetal2", 3840.0, 3391.18], ["TopMetal1", 3290.34, 3840.0],
                ["TopMetal1", 2190.34, 310.0], ["TopMetal2", 310.0, 2641.18]]
 
