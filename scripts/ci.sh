@@ -50,7 +50,7 @@ step unit-readside bash tests/unit/readside.sh
 step unit-control bash tests/unit/control.sh
 
 # Testbench on the RTL under the sign-off command
-step signoff-bench signoff_step "$out/signoff-bench.out" --only lock,design,bench --out "$out/signoff-bench"
+step signoff-bench-mutants signoff_step "$out/signoff-bench.out" --only lock,design,bench,coverage,mutants --out "$out/signoff-bench"
 
 # Synthesis through global placement, with the floorplan check
 step flow make ci-flow
