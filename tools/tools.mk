@@ -10,7 +10,11 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/tbuf_chip.v
 SYNTH_COUNTS = $(SYNTH_DIR)/counts.txt
 
-$(SYNTH_NETLIST) $(SYNTH_COUNTS) &: tools/synth.tcl constraints/tbuf.sdc $(RTL_FILES)
+# Rerun only when the content of an input changes, never on a new date
+$(SYNTH_DIR)/synth.sum: tools/synth.tcl constraints/tbuf.sdc $(RTL_FILES) FORCE
+	$(stamp)
+
+$(SYNTH_NETLIST) $(SYNTH_COUNTS) &: $(SYNTH_DIR)/synth.sum
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) - > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_COUNTS)
