@@ -151,6 +151,38 @@ $(FLOW_DIR)/eco.sum: $(FINAL_DB) flow/eco.tcl $(FLOW_COMMON) constraints/tbuf.sd
 $(ECO_DB): $(FLOW_DIR)/eco.sum
 	$(call run_route_stage,eco)
 
+# Views for chip integration, from the routed layout and the finished GDS.
+# Each corner's timing view is written in a session of its own, because with
+# several corners loaded a view takes the slow corner's clock latency.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_VIEWS = tbuf_chip.gds tbuf_chip.lef tbuf_chip.v tbuf_chip_pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),tbuf_chip_$(corner).lib tbuf_chip_$(corner).spef) \
+  $(foreach mode,$(MODES),tbuf_chip_$(mode).sdc)
+HANDOFF_ENV = $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
+
+$(HANDOFF_WORK)/handoff.sum: $(FINAL_DB) $(CHIP_GDS) flow/handoff.tcl $(FLOW_COMMON) constraints/tbuf.sdc FORCE
+	$(stamp)
+
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_WORK)/handoff.sum
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(CHIP_GDS) $(HANDOFF_DIR)/tbuf_chip.gds
+	@echo "writing the abstract, the netlists and the constraints"
+	$(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/handoff.log 2>&1 || { tail -20 $(HANDOFF_WORK)/handoff.log; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "writing the $$corner timing view"; \
+	  CORNER=$$corner $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/handoff_$$corner.log; exit 1; }; \
+	done
+
+# Fail on a missing or empty view
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+
 # Whole sign-off in its own folder, so that it can run in the background
 # while other checks write to the default one. SIGNOFF_ONLY narrows it.
 SIGNOFF_DIR ?= build/signoff-run
@@ -163,7 +195,7 @@ signoff-run: $(CHIP_GDS)
 	tail -40 $(SIGNOFF_DIR).log
 
 .PHONY: floorplan scan pdn place timing picture check-floorplan check-floorplan-bad ci-flow test
-.PHONY: cts clocks route finish gds eco signoff-run
+.PHONY: cts clocks route finish gds eco signoff-run handoff
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 pdn: $(PDN_DB)
@@ -174,6 +206,7 @@ clocks: $(FLOW_DIR)/clocks_4_cts.txt
 route: $(FINAL_DB)
 finish gds: $(CHIP_GDS)
 eco: $(ECO_DB)
+handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 # Layout picture for the README, drawn from the routed DEF
 picture: doc/layout.png
