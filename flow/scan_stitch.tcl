@@ -58,28 +58,76 @@ foreach branch [lsort [dict keys $groups]] {
   }
 }
 
+# Keep each synchronizer's stages together, first stage first, so that the
+# scan path out of a stage that is not the last goes only to the next stage.
+# The crossing check allows a synchronizer stage no other load.
+proc sync_group {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^(.*)/sync_stage\[(\d+)\]} $name -> prefix stage]} {
+    return [list $prefix $stage]
+  }
+  return {}
+}
+set sync_members [dict create]
+foreach member $ordered {
+  set group [sync_group [lindex $member 0]]
+  if {$group ne ""} {
+    dict lappend sync_members [lindex $group 0] [list [lindex $group 1] $member]
+  }
+}
+set grouped {}
+set placed_groups {}
+foreach member $ordered {
+  set group [sync_group [lindex $member 0]]
+  if {$group eq ""} {
+    lappend grouped $member
+    continue
+  }
+  set prefix [lindex $group 0]
+  if {$prefix in $placed_groups} { continue }
+  lappend placed_groups $prefix
+  foreach staged [lsort -integer -index 0 [dict get $sync_members $prefix]] {
+    lappend grouped [lindex $staged 1]
+  }
+}
+set ordered $grouped
+
 # Cut the order into chains that differ by one flop at most
 set base [expr {$total / $scan_chains}]
 set extra [expr {$total % $scan_chains}]
+set cuts {}
+set position 0
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+  incr position [expr {$base + ($chain < $extra ? 1 : 0)}]
+  lappend cuts $position
+}
+
+# Move a synchronizer that a cut would split to just after the cut
+foreach cut $cuts {
+  set first [expr {$cut - 1}]
+  set prefix [lindex [sync_group [lindex $ordered $first 0]] 0]
+  if {$prefix eq ""} { continue }
+  set next [lindex [sync_group [lindex $ordered $cut 0]] 0]
+  if {$next ne $prefix} { continue }
+  set start $first
+  while {$start > 0 && [lindex [sync_group [lindex $ordered [expr {$start - 1}] 0]] 0] eq $prefix} {
+    incr start -1
+  }
+  set end $cut
+  while {$end + 1 < [llength $ordered] && [lindex [sync_group [lindex $ordered [expr {$end + 1}] 0]] 0] eq $prefix} {
+    incr end
+  }
+  set moved [lrange $ordered $start $end]
+  set ordered [lreplace $ordered $start $end]
+  set ordered [linsert $ordered [expr {$start + 4}] {*}$moved]
+}
+
 set start 0
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  set members [lrange $ordered $start [expr {$start + $length - 1}]]
+  lappend chains [lrange $ordered $start [expr {$start + $length - 1}]]
   incr start $length
-
-  # Never end a chain on the first stage of a synchronizer
-  set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index > 0} {incr index -1} {
-    set name [string map {\\ ""} [[lindex $members $index 0] getName]]
-    if {![regexp {sync_stage\[0\]} $name]} { break }
-  }
-  if {$index != $last} {
-    set tail [lindex $members $index]
-    set members [lreplace $members $index $index]
-    lappend members $tail
-  }
-  lappend chains $members
 }
 
 # Make a net on a pin that has none
@@ -141,12 +189,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "stitched $total flops into $scan_chains chains with $latches lockup latches"
 
-# Remove the scan data tie, which has no loads left
+# Remove the scan data tie and any buffers that placement put on its net,
+# which have no loads left once every chain is stitched
 set tie [$block findInst scan_tie]
 if {$tie ne "NULL"} {
   odb::dbInst_destroy $tie
 }
 set tie_net [$block findNet scan_data_tie]
-if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 0} {
-  odb::dbNet_destroy $tie_net
+set dead_nets {}
+if {$tie_net ne "NULL"} {
+  lappend dead_nets $tie_net
 }
+set removed 0
+while {[llength $dead_nets] > 0} {
+  set net [lindex $dead_nets 0]
+  set dead_nets [lrange $dead_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      error "scan data tie still drives [$inst getName]"
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend dead_nets [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "removed the scan data tie and $removed buffers on its net"
