@@ -133,10 +133,7 @@ if {$shift} {
     set scan_inputs [get_ports {sen_data[*] sen_fval sen_lval req_valid req_strip[*] req_tile[*] ring_sdi scan_en rst_n sen_rst_n ring_rst_n}]
     set scan_outputs [get_ports {pix_valid pix_error pix_data[*] req_ready ring_sdo}]
     set_input_delay -clock clk -max [expr {0.4 * $clk_period}] $scan_inputs
-    # The tester holds each input for 10% of the shift period after the clock
-    # edge at its pin. With a hold of 0 ns the request inputs would need more
-    # delay than their functional setup against req_clk leaves.
-    set_input_delay -clock clk -min [expr {0.1 * $clk_period}] $scan_inputs
+    set_input_delay -clock clk -min 0.0 $scan_inputs
     set_output_delay -clock clk -max [expr {0.4 * $clk_period}] $scan_outputs
     set_output_delay -clock clk -min 0.0 $scan_outputs
 } else {
