@@ -28,7 +28,7 @@ Findings
      - req_strip is 8 bits. The slot is bits 4:0 and the tag bits 7:5, and
        both the slot table and the entry hold the tag. A slot is unavailable
        from the first pixel of its new strip until its last entry is written.
-     - Murphi model (messages and pipeline), bench ``strips``
+     - Murphi models (messages and pipeline), bench ``strips``
    * - O2
      - Pixel 0's absolute value set the plane count, so a flat tile of value
        200 took 8 words and smooth frames kept about 18 strips.
@@ -51,7 +51,8 @@ Findings
      - Either reset clears both halves, each released by its own
        synchronizer. Frame and line markers travel with the pixels, and the
        strip writer drops pixels until the next frame start.
-     - bench ``reset_core``, ``reset_sensor``, ``reset_ring``
+     - bench ``reset_core``, ``reset_sensor``, ``reset_ring``,
+       ``reset_traffic``
    * - L4
      - BIST during the workload cut a fetch short and left every directory
        word at 0, which read as a flat tile at address 0 for 32 strips.
@@ -84,7 +85,8 @@ Findings
        Metal5 rows over each bank.
      - medium
      - Stacks go on the same third of each net's stripes at every strap.
-     - floorplan check (blocked Metal5 rows per bank), routing and IR runs
+     - floorplan check (12.7% of the Metal5 rows over a bank blocked),
+       routing and IR runs
    * - B4
      - Macro hold was budgeted at the wrong corner.
      - low
@@ -105,7 +107,8 @@ Findings
        of the workload, outside what IR and current density were checked for.
      - medium
      - The march takes one macro at a time, with A_BIST_MEN low on the others.
-     - bench ``bist``, IR with BIST activity
+     - bench ``bist`` (one macro at a time, through the ring); IR with BIST
+       activity is not run
    * - R3
      - sen_rst_n asynchronously cleared clk flops that feed a running strip
        writer, so one flop could see a buffer handover and another not.
@@ -114,18 +117,20 @@ Findings
        read half and the strip writer synchronously. The write pointer takes
        three stages and the reset two, so the clear lands first. Minimum pulse
        width is four periods.
-     - bench ``reset_sensor``, pixel FIFO unit test
+     - bench ``reset_sensor``, ``reset_traffic``, pixel FIFO unit test
    * - R4
      - A frame of 494 lines left its last 6 lines in the strip buffer with no
        end of frame to close the strip.
      - medium
      - The sensor port writes line-end and frame-end markers into the FIFO.
        A frame end closes a partial strip, and its missing rows read as zero.
-     - bench ``tiles`` (frames of 20 lines), strip writer unit test
+     - bench ``tiles`` (frames of 20 lines), ``reset_sensor`` (a frame
+       start with no frame end), strip writer unit test
    * - R5
      - Capture paths between the sen_pclk and ring_clk flops and the clk flops
        that they meet in test mode were never timed for hold.
      - medium
      - The shift mode leaves scan_en unconstrained, so shift and capture
        paths on the merged clock are both timed at both corners.
-     - sign-off hold items of the shift mode
+     - sign-off hold items of the shift mode; open for the 17 request
+       inputs (signoff/pending)
