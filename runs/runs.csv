@@ -4,15 +4,15 @@ synth-read-tiles-3,2026-12-21,05c368a,synthesis,-2.255,-15.933,,,,503519,21247,R
 synth-read-tiles-4,2026-12-21,05c368a,synthesis,-2.429,-12.874,,,,535998,22162,READ_TILES 4; nearest the planned 31000 cells; layout estimate met by 0.25 ns; proved equal to the RTL
 place-scd-tied,2026-12-21,05c368a,place,1.477,0.000,-0.726,0.0984,,5696638,,SCD pins tied to one cell until stitching; shift WNS 18.04; all modes meet -0.59
 place-stitched,2026-12-21,05c368a,place,1.481,0.000,-0.679,0.0984,,5698527,31779,8 chains of 933 flops with 2 lockup latches; utilization 50.8%; Metal5 rows over banks 12.7% blocked; 4 unconstrained endpoints
-pdn-pad-straps,2026-12-21,05c368a,place,1.324,0.000,-0.676,0.0998,,5744161,,ring fed by 19 straps from the 10 core supply pads only; check_power_grid clean on both nets
-cts-distance-160,2026-12-21,05c368a,cts,,,,,,,,leaf 8; 160 um between buffers; 4042 buffers in 69 levels; latency 5.18 to 5.65 ns; rejected
-cts-leaf-8,2026-12-21,05c368a,cts,,,,,,,,leaf 8; no distance; 1812 buffers in 23 levels; register spread 0.12 ns; SRAM pins 0.03 to 0.06 ns ahead of the mean; kept
-cts-divider-in-spine,2026-12-21,05c368a,cts,-0.600,-9.420,-1.500,,,5816274,,req_clk latency 11.15 ns at its pad; request inputs miss setup; shift hold on request inputs
-cts-divider-beside-pad,2026-12-21,05c368a,cts,0.000,0.000,-0.859,,,5812556,37980,req_clk latency 9.34 ns; func and bist met at both corners; shift hold left on request inputs (constraints)
-route-first,2026-12-21,05c368a,route,0.061,,-1.651,0,0,5823076,,sign-off slack on the routed DEF; 0 antenna; shift hold on 17 request inputs; 9 pins over the slew limit
-route-slew-margin,2026-12-21,05c368a,route,0.001,0.000,-0.613,0,0,5817838,38595,flow slack at global route; slew margin 30%; second detailed route cleared 1 marker and 420 antenna nets
-eco-skeleton,2026-12-21,05c368a,eco,,,,0,0,,38855,ECO round on the flow's own extraction; routed clean with 0 antenna; grid connected
-route-signoff-timing,2026-12-21,05c368a,route,0.043,,-0.853,0,0,5817838,38595,sign-off slack of route-slew-margin; func and bist met at 3 corners; shift hold on 17 request inputs; slew clean
-eco-signoff-parasitics,2026-12-21,05c368a,eco,0.040,,-0.880,0,0,,,ECO round on the sign-off SPEF of route-signoff-timing; 1034 new or resized cells; rerouted with 0 markers and 0 antenna
-cts-forward-margin,2026-12-21,05c368a,cts,0.007,0.000,-1.598,,,,,fast corner alone; 16 delay cells took pix_data hold from 0.444 to 0.611 ns; routing took 0.05 ns back
-final-forward-0.70,2026-12-21,05c368a,route,-3.112,,-1.927,0,0,,,flow extraction (pad pin artifact in setup); 27 delay cells; pix hold 0.696 and req_ready 0.683 ns at the fast corner after routing; 0 markers; 0 antenna; grid connected
+pdn-pad-straps,2026-12-21,0f9235b,place,1.324,0.000,-0.676,0.0998,,5744161,,ring fed by 19 straps from the 10 core supply pads only; check_power_grid clean on both nets
+cts-distance-160,2026-12-21,0f9235b,cts,,,,,,,,leaf 8; 160 um between buffers; 4042 buffers in 69 levels; latency 5.18 to 5.65 ns; rejected
+cts-leaf-8,2026-12-21,0f9235b,cts,,,,,,,,leaf 8; no distance; 1812 buffers in 23 levels; register spread 0.12 ns; SRAM pins 0.03 to 0.06 ns ahead of the mean; kept
+cts-divider-in-spine,2026-12-21,0f9235b,cts,-0.600,-9.420,-1.500,,,5816274,,req_clk latency 11.15 ns at its pad; request inputs miss setup; shift hold on request inputs
+cts-divider-beside-pad,2026-12-21,0f9235b,cts,0.000,0.000,-0.859,,,5812556,37980,req_clk latency 9.34 ns; func and bist met at both corners; shift hold left on request inputs (constraints)
+route-first,2026-12-21,0f9235b,route,0.061,,-1.651,0,0,5823076,,sign-off slack on the routed DEF; 0 antenna; shift hold on 17 request inputs; 9 pins over the slew limit
+route-slew-margin,2026-12-21,0f9235b,route,0.001,0.000,-0.613,0,0,5817838,38595,flow slack at global route; slew margin 30%; second detailed route cleared 1 marker and 420 antenna nets
+eco-skeleton,2026-12-21,0f9235b,eco,,,,0,0,,38855,ECO round on the flow's own extraction; routed clean with 0 antenna; grid connected
+route-signoff-timing,2026-12-21,0f9235b,route,0.043,,-0.853,0,0,5817838,38595,sign-off slack of route-slew-margin; func and bist met at 3 corners; shift hold on 17 request inputs; slew clean
+eco-signoff-parasitics,2026-12-21,0f9235b,eco,0.040,,-0.880,0,0,,,ECO round on the sign-off SPEF of route-signoff-timing; 1034 new or resized cells; rerouted with 0 markers and 0 antenna
+cts-forward-margin,2026-12-21,0f9235b,cts,0.007,0.000,-1.598,,,,,fast corner alone; 16 delay cells took pix_data hold from 0.444 to 0.611 ns; routing took 0.05 ns back
+final-forward-0.70,2026-12-21,0f9235b,route,-3.112,,-1.927,0,0,,,flow extraction (pad pin artifact in setup); 27 delay cells; pix hold 0.696 and req_ready 0.683 ns at the fast corner after routing; 0 markers; 0 antenna; grid connected

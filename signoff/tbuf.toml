@@ -1,6 +1,7 @@
 # Taranaki-TBUF sign-off configuration
 
 include = "signoff/tbuf.limits.toml"
+patience = 3
 design = "design.json"
 
 [files]
