@@ -121,3 +121,34 @@ GatPoly      923        0.006
 The area open to fill is 7.17 mm2, inside the pad ring and outside the
 SRAMs. The kit's density deck had not finished when this was written: its
 Activ rules alone ran for over 10 minutes on this die.
+
+Synchronizer-aware stitching, 2026-12-21
+----------------------------------------
+
+The whole sign-off of the route-slew-margin layout failed two checks that
+came from the scan stitching. The crossing check found a lockup latch on the
+first stage of the ring reset synchronizer, and the structure check found an
+undriven buffer input:
+
+.. code-block:: text
+
+   fail reset/rst_n: ring_rst_n to u_core.u_clock_reset.u_ring_sync.sync_stage[0]:
+     stage 1 of 2 ... must feed one flip-flop of its own clock and nothing else,
+     and feeds scan_lockup_0, u_core.u_clock_reset.u_ring_sync.sync_stage[1]
+   fail undriven: rebuffer3124.A
+
+Global placement had buffered the scan data tie net, which carries every SCD
+pin until stitching, and stitching left those buffers with no driver. The
+stitching now orders each synchronizer's stages one after another, never
+cuts a chain inside one, and removes the tie net with every buffer on it.
+The whole flow was then run again from the floorplan in its own folder:
+
+============================== =============== ===============
+Item                           Before          After
+============================== =============== ===============
+Buffers left on the tie net    1475            0
+Synchronizers whose stages     1 of 36         0 of 36
+feed more than the next stage
+Chains                         8 of 1000/1001  8 of 1000/1001
+Router markers, antenna nets   0, 0            0, 0
+============================== =============== ===============

@@ -4,10 +4,14 @@ include = "signoff/tbuf.limits.toml"
 patience = 3
 design = "design.json"
 
+# Layout folder; -D flow=FOLDER judges another build of the flow
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/tbuf_chip.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/tbuf_chip.gds"
+def = "$flow/6_final.def"
+gds = "$flow/tbuf_chip.gds"
 
 # Cell views, with the pads
 [platform]
