@@ -1,0 +1,89 @@
+Sign-off runs
+=============
+
+Two runs of the sign-off command judged the routed chip on 2026-12-21. The
+first was a whole run on the route-slew-margin layout (flow scripts of commit
+0f9235b, configuration of commit 2a56ecd), in the background with 12 cores.
+The second judged every check but the decks on the layout that the flow
+built again with synchronizer-aware stitching (commit 76e7649), with
+``-D flow=build/flow2`` and 8 cores.
+
+Whole run on the first routed layout
+------------------------------------
+
+Every check that ran passed apart from two faults of the scan stitching and
+the open items. The excerpt leaves out the rows that failed only because a
+pending row of the first layout had nothing under it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 11 s
+         note: the design has 22236 of the 62000 cells planned
+   OPEN  structure    6 of 7 items passed, 47 s
+         fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": rebuffer3124.A
+   PASS  bench        16 of 16 items passed, 92 s
+   OPEN  crossings    11 of 12 items passed, 562 s
+         fail reset/rst_n: ring_rst_n to u_core.u_clock_reset.u_ring_sync.sync_stage[0]: stage 1 of 2
+         (u_core.u_clock_reset.u_ring_sync.sync_stage[0]) must feed one flip-flop of its own clock and
+         nothing else, and feeds scan_lockup_0, u_core.u_clock_reset.u_ring_sync.sync_stage[1]
+   PASS  coverage     3 of 3 items passed, 574 s
+   OPEN  routing      5 of 6 items passed, 1264 s
+         fail top_layer: 49 nets above Metal5: clk on TopMetal2 at 2953.000 4045.000 um, ...
+   FAIL  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The mutant draw came out at 25 of 30 here, with the machine loaded by the
+routing of the second layout. CI's run of the same RTL, on a quieter
+machine, set mutant 29 aside and caught 26 of 30.
+
+Its DRC and LVS had not started after 70 minutes: the command first holds
+the filled GDS to the database, wire by wire, and on this die that step had
+grown to 30 GB. The decks are therefore not judged by any run yet.
+
+Second layout, every check but the decks
+----------------------------------------
+
+The stitching fix cleared structure and crossings. What still fails is the
+shift-mode hold of the request inputs and the routing limit on the bond
+pads:
+
+.. code-block:: text
+
+   OPEN  slack        60 of 63 items passed, 238 s
+         fail hold/shift/slow_1p08V_125C: -0.98663 ns (at least 0), req_valid to
+         u_core/u_request_port/request_strip[0]$_DFFE_PP_/D; 16 of 26117 endpoints miss
+         fail hold/shift/typ_1p20V_25C: -0.76446 ns (at least 0), ...; 17 of 26117 endpoints miss
+         fail hold/shift/fast_1p32V_m40C: -0.62094 ns (at least 0), ...; 17 of 26117 endpoints miss
+   OPEN  routing      5 of 6 items passed, 645 s
+         fail top_layer: 49 nets above Metal5: clk on TopMetal2 at 2953.000 4045.000 um, ...
+
+============================= ============ ============ ============
+Figure                        Slow         Typical      Fast
+============================= ============ ============ ============
+Setup, func and bist          +0.157 ns    +2.569 ns    +3.784 ns
+Hold, func and bist           +0.236 ns    +0.083 ns    +0.027 ns
+Setup, shift                  +15.36 ns    +20.78 ns    +23.64 ns
+Hold, shift                   -0.987 ns    -0.764 ns    -0.621 ns
+============================= ============ ============ ============
+
+Other figures of the run: power 82.7 mW in the workload window (47.4 mW of it
+in the pads), static drop 3.34 mV (0.28%), clock latency 2.74 ns, port skew
+0.27 ns, clock slew 53 ps, utilization 51.8%, 37,015 placed cells, 3.80 m of
+signal wire and no router marker.
+
+Request inputs in shift mode
+----------------------------
+
+In shift mode clk runs every register, and the request inputs are timed
+against clk at the pin with a hold of 0 ns. The request port registers see
+clk after the tree, so the inputs need more delay than the tree's latency. In
+func the same paths carry the host's data 12.9 ns after req_clk, whose edge
+leaves the chip after the tree, the divider and an output pad into 10 pF;
+with the capture two clk periods later, the data path has about 0.9 ns more
+than the register's clock latency before setup fails. Hold repair would
+need to place the path inside that window at every corner, less the derates.
+A tester hold of 10% of the shift period closed it, but the sign-off budget
+for every input is a hold of at most 0 ns at the pin, so that constraint was
+taken back and the miss stands open.
