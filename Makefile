@@ -191,8 +191,15 @@ SIGNOFF_ONLY ?=
 signoff-run: $(CHIP_GDS)
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	@echo "signoff running into $(SIGNOFF_DIR), log $(SIGNOFF_DIR).log"
-	signoff run signoff/tbuf.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) > $(SIGNOFF_DIR).log 2>&1 || { tail -40 $(SIGNOFF_DIR).log; exit 1; }
+	signoff run signoff/tbuf.toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) > $(SIGNOFF_DIR).log 2>&1 || { tail -40 $(SIGNOFF_DIR).log; exit 1; }
 	tail -40 $(SIGNOFF_DIR).log
+
+# Everything from a clean checkout to GDS, the sign-off command, then the
+# project's own checks on the same layout and the four-state reset check
+.PHONY: signoff
+signoff: signoff-run
+	bash scripts/own_checks.sh --ir-run $(SIGNOFF_DIR) $(FLOW_DIR)/6_final.odb
+	bash tools/reset_xcheck.sh
 
 .PHONY: floorplan scan pdn place timing picture check-floorplan check-floorplan-bad ci-flow test
 .PHONY: cts clocks route finish gds eco signoff-run handoff
