@@ -95,7 +95,7 @@ for args in "${runs[@]}"; do
   start=$(date +%s%N)
   if [ "$four_state" = 1 ]; then
     # shellcheck disable=SC2086
-    timeout 1800 tools/sim_poppy.sh "$build/bench.f" tbuf_tb "$seed" $args +period_ns=11.75 > "$log" 2>&1
+    timeout 1800 tools/sim_four_state.sh "$build/bench.f" tbuf_tb "$seed" $args +period_ns=11.75 > "$log" 2>&1
   else
     # shellcheck disable=SC2086
     timeout 300 "$build/verilator/Vtbuf_tb" $args +period_ns=11.75 > "$log" 2>&1
