@@ -130,12 +130,28 @@ if {$shift} {
     # Time every other pin against clk at 40% of its period. scan_en is
     # timed like data and never held, so that shift and capture paths are
     # both timed. The resets bypass their synchronizers in test mode.
-    set scan_inputs [get_ports {sen_data[*] sen_fval sen_lval req_valid req_strip[*] req_tile[*] ring_sdi scan_en rst_n sen_rst_n ring_rst_n}]
-    set scan_outputs [get_ports {pix_valid pix_error pix_data[*] req_ready ring_sdo}]
+    set scan_inputs [get_ports {sen_data[*] sen_fval sen_lval ring_sdi scan_en rst_n sen_rst_n ring_rst_n}]
+    set scan_outputs [get_ports {pix_valid pix_error pix_data[*] ring_sdo}]
     set_input_delay -clock clk -max [expr {0.4 * $clk_period}] $scan_inputs
     set_input_delay -clock clk -min 0.0 $scan_inputs
     set_output_delay -clock clk -max [expr {0.4 * $clk_period}] $scan_outputs
     set_output_delay -clock clk -min 0.0 $scan_outputs
+
+    # Drive the request port from req_clk in test mode too, as the host does.
+    # Against clk at its pin, these inputs would need more delay for hold than
+    # their functional setup against req_clk leaves.
+    set request_inputs [get_ports {req_valid req_strip[*] req_tile[*]}]
+    set request_period [expr {2.0 * $clk_period}]
+    set_input_delay -clock req_clk -max [expr {0.4 * $request_period}] $request_inputs
+    set_input_delay -clock req_clk -min 0.0 $request_inputs
+    set_output_delay -clock req_clk -max [expr {0.4 * $request_period}] [get_ports req_ready]
+    set_output_delay -clock req_clk -min 0.0 [get_ports req_ready]
+
+    # The request registers load only at the edge at which req_clk rises, in
+    # test mode as in functional operation (the request port's assertion), so
+    # the inputs have two clk periods here as well and keep their hold check.
+    set_multicycle_path 2 -setup -end -from $request_inputs -to [get_clocks clk]
+    set_multicycle_path 1 -hold -end -from $request_inputs -to [get_clocks clk]
 } else {
     # Select the functional clocks, resets and pixel data
     set_case_analysis 0 [get_ports test_mode]
