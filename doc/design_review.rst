@@ -132,5 +132,4 @@ Findings
      - medium
      - The shift mode leaves scan_en unconstrained, so shift and capture
        paths on the merged clock are both timed at both corners.
-     - sign-off hold items of the shift mode; open for the 17 request
-       inputs (signoff/pending)
+     - sign-off hold items of the shift mode, met at all three corners

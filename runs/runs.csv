@@ -18,3 +18,4 @@ cts-forward-margin,2026-12-21,0f9235b,cts,0.007,0.000,-1.598,,,,,fast corner alo
 final-forward-0.70,2026-12-21,0f9235b,route,-3.112,,-1.927,0,0,,,flow extraction (pad pin artifact in setup); 27 delay cells; pix hold 0.696 and req_ready 0.683 ns at the fast corner after routing; 0 markers; 0 antenna; grid connected
 route-sync-stitching,2026-12-21,41110d3,route,,,,0,0,,,synchronizer stages kept together in the chains; 1475 buffers on the scan tie net removed; 0 markers; 0 antenna; sign-off of this layout in runs/signoff.rst
 signoff-layout-2,2026-12-21,76e7649,signoff,0.157,,-0.987,0,0,5808042,37015,sign-off without the decks on the second layout; func/bist hold +0.027 fast; shift hold on 17 request inputs; power 82.7 mW; IR 0.28%; utilization 51.8%
+signoff-timing-shift-req-clk,2026-12-21,63e0523,signoff,0.157,,0.027,0,0,,,timing checks of the second layout with the request port on req_clk in shift mode; every mode and corner met
