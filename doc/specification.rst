@@ -448,7 +448,10 @@ multiplexers are tied low, so pix_data reads 0 in test mode there, as it does
 in the stitched netlist once the chains hold zeros.
 
 The shift mode is timed with test_mode held high and scan_en left free, so
-that both shift paths and capture paths are checked on the merged clock. A
+that both shift paths and capture paths are checked on the merged clock.
+The tester drives every input from clk, except the request port, which it
+drives from req_clk as the host does, because req_clk keeps running in test
+mode. A
 capture path from a register that runs on sen_pclk in functional mode to a
 clk register meets that register on the same edge through another branch of
 the tree, and needs a hold check that no functional mode gives.
