@@ -39,8 +39,11 @@ routing of the second layout. CI's run of the same RTL, on a quieter
 machine, set mutant 29 aside and caught 26 of 30.
 
 Its DRC and LVS had not started after 70 minutes: the command first holds
-the filled GDS to the database, wire by wire, and on this die that step had
-grown to 30 GB. The decks are therefore not judged by any run yet.
+the filled GDS to the database, wire by wire, and on this die that step grew
+to 30 GB. The decks then ran their main, extra and density rules side by
+side; after more than 20 minutes the density deck had reached the metal fill
+rules, and none had ended when the run had to stop. The decks are therefore
+not judged by any run yet.
 
 Second layout, every check but the decks
 ----------------------------------------
