@@ -42,8 +42,9 @@ Its DRC and LVS had not started after 70 minutes: the command first holds
 the filled GDS to the database, wire by wire, and on this die that step grew
 to 30 GB. The decks then ran their main, extra and density rules side by
 side; after more than 20 minutes the density deck had reached the metal fill
-rules, and none had ended when the run had to stop. The decks are therefore
-not judged by any run yet.
+rules, and of the six parts of the extra rules, two (among them the latch-up rule
+LU.a) had ended with no marker. The main deck and the rest had not ended
+when the run had to stop, so the decks are not judged by any run yet.
 
 Second layout, every check but the decks
 ----------------------------------------
