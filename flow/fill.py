@@ -146,6 +146,8 @@ def main():
 
     save = pya.SaveLayoutOptions()
     save.write_context_info = False
+    # no time stamps, so that a rebuild gives the same bytes
+    save.gds2_write_timestamps = False
     layout.write(output, save)
     print(f"wrote {output}")
 
