@@ -29,3 +29,7 @@ own-checks-final,2026-12-21,42f3fae,checks,,,,,,,,"own checks with their cases o
 density-deck-final,2026-12-21,f55f645,finish,,,,,0,,,"kit's density deck by hand, 12 threads, 33 min, on the final fill: 0 markers; Activ 40.57%, GatPoly 17.22%, Metal1 to Metal5 40.96 to 55.47%, TopMetal 35.05 and 40.86%"
 ci-8988744,2026-12-21,8988744,ci,,,,,,,,"make ci from a fresh clone with an empty HOME: 10 of 10 steps in 1191 s; mutants 28 of 30 and 18 of 20"
 signoff-whole-2,2026-12-21,f55f645,signoff,,,,0,0,,,"whole run on the final fill; every check up to the decks passed; main rules: front end and wells 0 markers, back end only the 886 Pad.fR at the kit's bond pads; density and lvs unfinished when the session ended"
+signoff-release-refused,2026-12-21,661cc25,signoff,,,,,,,,"make signoff with --record and --release together: the flow built, then SIGNOFF ERROR (releases compare figures with the record; write it in a run of its own); no check ran"
+signoff-whole-3,2026-12-21,661cc25,signoff,0.667,,0.055,0,0,784093,22236,"SIGNOFF PASS, 29 checks passed, with --record; fresh clone, no build folder, 8 cores alone; density 70 min on one core, no marker; lvs clean; 886 Pad.fR inside the kit's pads not counted; extra rules not run; mutants 27/30 and 18/20; 2 h 33 min of sign-off after 10 min of build; peak 36.1 GB in the command"
+handoff-661cc25,2026-12-21,661cc25,handoff,,,,,,,,"make handoff from a fresh clone beside signoff-whole-3's decks, 9 min; same DEF checksum; SHA256SUMS in runs/handoff.rst"
+gds-no-timestamps,2026-12-21,3533a99,finish,,,,,,,,"fill step run twice on one sealed GDS without time stamps: equal SHA256; every record but the 391 dates equal to the stamped GDS of 661cc25"

@@ -1,8 +1,9 @@
 Sign-off runs
 =============
 
-Two runs of the sign-off command judged the routed chip on 2026-12-21. The
-first was a whole run on the route-slew-margin layout (flow scripts of commit
+The sign-off command judged the routed chip in several runs on 2026-12-21.
+The last section, "Whole run that ended: SIGNOFF PASS", holds the run that
+signs the chip off. The first was a whole run on the route-slew-margin layout (flow scripts of commit
 0f9235b, configuration of commit 2a56ecd), in the background with 12 cores.
 The second judged every check but the decks on the layout that the flow
 built again with synchronizer-aware stitching (commit 76e7649), with
@@ -220,3 +221,100 @@ the 886 Pad.fR markers at the kit's bond pads described above:
 
 The density rules and LVS were still running on one core when the session's
 time ran out, so this run has no verdict either.
+
+Whole run that ended: SIGNOFF PASS
+----------------------------------
+
+Run signoff-whole-3: a fresh clone of commit 661cc25 with no build folder,
+``make signoff SIGNOFF_DIR=build/signoff-whole SIGNOFF_CORES=8 THREADS=8
+ROUTE_THREADS=8 SIGNOFF_FLAGS=--record``, alone on a machine of 15 cores and
+47 GB. Commit 661cc25 is the layout of f55f645 with an empty pending list.
+The flow built the same routed database again (the DEF's checksum is
+unchanged since b6de5cf).
+
+A first start with ``SIGNOFF_FLAGS="--record --release"`` built the flow and
+was then refused by the command before any check ran:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The run with ``--record`` alone then reused that build and ended in SIGNOFF
+PASS. Excerpt of its log (notes shortened):
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 565 s
+   PASS  power        5 of 5 items passed, 727 s
+   PASS  gatesim      22 of 22 items passed, 1270 s
+   PASS  macros       15 of 15 items passed, 2296 s
+   PASS  routing      5 of 5 items passed, 2803 s
+   PASS  ir           2 of 2 items passed, 4486 s
+   PASS  mutants      2 of 2 items passed, 4972 s
+   PASS  lvs          26 of 26 items passed, 6996 s
+   PASS  drc          3 of 3 items passed, 9202 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: not counted: 886 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tbuf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures of the run (report.json):
+
+============================= ============ ============ ============
+Figure                        Slow         Typical      Fast
+============================= ============ ============ ============
+Setup, func and bist          +0.667 ns    +2.784 ns    +3.924 ns
+Hold, func and bist           +0.243 ns    +0.131 ns    +0.055 ns
+Output setup, shift           +5.057 ns    +6.768 ns    +7.683 ns
+Hold, shift                   +0.243 ns    +0.131 ns    +0.055 ns
+req_ready output hold         +2.417 ns    +1.311 ns    +0.745 ns
+============================= ============ ============ ============
+
+* Power in the workload window 82.7 mW at the typical corner (47.4 mW pads,
+  5.9 mW macros, 8.3 mW clock), static drop 2.86 mV on VDD and 3.34 mV on
+  VSS (0.24% and 0.28%, against 1.6%).
+* LVS: 409,174 instances, 37,742 nets and 53 ports compared, with no open,
+  short, port fault or stray device.
+* DRC: 591 rules of the kit's main deck and the density deck. The front-end
+  and well rules gave no marker; the back-end rules gave only the 886
+  Pad.fR markers inside the kit's bond pads and I/O cells, which the command
+  does not count. The density deck gave no marker: Activ 40.57%, GatPoly
+  17.22%, Metal1 45.95%, Metal2 40.96%, Metal3 52.47%, Metal4 55.47%,
+  Metal5 49.48%, TopMetal1 40.86%, TopMetal2 35.05%.
+* Mutants 27 of 30 over the whole design and 18 of 20 in the control logic;
+  coverage 99.5% of lines and 99.1% of branches.
+
+Phase times, from the run's own logs (file times under
+``build/signoff-whole``) and a sample of the machine's memory each minute:
+
+================================ ============= ============= =========
+Phase                            Start (UTC)   End (UTC)     Length
+================================ ============= ============= =========
+Build, synthesis to filled GDS   18:26:58      18:36:53      10 min
+Refused start (see above)        18:36:53      18:42:58      6 min
+Checks up to routing             18:43:00      19:29:43      47 min
+GDS held to the database         about 19:29   20:06:00      37 min
+ir and mutants, beside the hold  19:29:43      20:05:52      36 min
+Main rules (front, wells, back)  20:06:15      20:22:09      16 min
+LVS (Magic extraction, compare)  20:06:26      20:39:36      33 min
+Density rules, one core          20:06:15      21:16:21      70 min
+Verdict                                        21:16:25
+================================ ============= ============= =========
+
+From an empty build the run takes about 2 h 50 min: 10 minutes of build and
+2 h 33 min of sign-off. The density deck ran in 70 minutes, not the three
+hours that earlier runs let one expect; those runs shared the machine with
+other work. The command's own process grew from 7 GB to 36.1 GB in the
+first five minutes of the hold (19:34), then stayed at 27 to 32 GB, and
+held 27 GB up to the verdict; the machine's peak use was 37.6 GB at
+20:18, with the decks' processes beside it. A whole run therefore needs
+about 40 GB of free memory and three hours. The hand-off views were built
+from another fresh clone of the same commit beside the decks, from 20:29 to
+20:38 (runs/handoff.rst).
+
+The project's own checks that ``make signoff`` runs after the command
+follow in the same log: floorplan and routed layers, pad table, scan shift
+(8 chains, 0 wrong in both simulators), BIST on the netlist (BIST_FAIL
+0000, and 0200 with macro 9 stuck), current density (35.2% of the 70% bar at
+worst, on a Metal1 cell pin, at 1.25 times the peak) and static drop at 1.25 times the peak (3.58 and 4.18 mV).
