@@ -317,4 +317,7 @@ The project's own checks that ``make signoff`` runs after the command
 follow in the same log: floorplan and routed layers, pad table, scan shift
 (8 chains, 0 wrong in both simulators), BIST on the netlist (BIST_FAIL
 0000, and 0200 with macro 9 stuck), current density (35.2% of the 70% bar at
-worst, on a Metal1 cell pin, at 1.25 times the peak) and static drop at 1.25 times the peak (3.58 and 4.18 mV).
+worst, on a Metal1 cell pin, at 1.25 times the peak) and static drop at 1.25 times the peak (3.58 and 4.18 mV), drop and
+current density under each macro's BIST march (45 of 45), and the
+four-state reset check (XCHECK PASS). All seven own checks passed, and
+``make signoff`` ended at 21:41:27, 3 h 14 min after the build began.
