@@ -320,4 +320,5 @@ follow in the same log: floorplan and routed layers, pad table, scan shift
 worst, on a Metal1 cell pin, at 1.25 times the peak) and static drop at 1.25 times the peak (3.58 and 4.18 mV), drop and
 current density under each macro's BIST march (45 of 45), and the
 four-state reset check (XCHECK PASS). All seven own checks passed, and
-``make signoff`` ended at 21:41:27, 3 h 14 min after the build began.
+``make signoff`` ended at 21:41:27, 3 h 14 min after the build began, 6
+minutes of which went to the refused start.
