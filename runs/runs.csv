@@ -33,3 +33,4 @@ signoff-release-refused,2026-12-21,661cc25,signoff,,,,,,,,"make signoff with --r
 signoff-whole-3,2026-12-21,661cc25,signoff,0.667,,0.055,0,0,784093,22236,"SIGNOFF PASS, 29 checks passed, with --record; fresh clone, no build folder, 8 cores alone; density 70 min on one core, no marker; lvs clean; 886 Pad.fR inside the kit's pads not counted; extra rules not run; mutants 27/30 and 18/20; 2 h 33 min of sign-off after 10 min of build; peak 36.1 GB in the command"
 handoff-661cc25,2026-12-21,661cc25,handoff,,,,,,,,"make handoff from a fresh clone beside signoff-whole-3's decks, 9 min; same DEF checksum; SHA256SUMS in runs/handoff.rst"
 gds-no-timestamps,2026-12-21,3533a99,finish,,,,,,,,"fill step run twice on one sealed GDS without time stamps: equal SHA256; every record but the 391 dates equal to the stamped GDS of 661cc25"
+handoff-2339cad,2026-12-21,2339cad,handoff,,,,,,,,"make handoff from a fresh clone of the release commit beside its decks, 11 min; same DEF checksum; GDS without time stamps equal to the release run's GDS; other views equal to 661cc25; SHA256SUMS in runs/handoff.rst"
