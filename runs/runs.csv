@@ -34,3 +34,4 @@ signoff-whole-3,2026-12-21,661cc25,signoff,0.667,,0.055,0,0,784093,22236,"SIGNOF
 handoff-661cc25,2026-12-21,661cc25,handoff,,,,,,,,"make handoff from a fresh clone beside signoff-whole-3's decks, 9 min; same DEF checksum; SHA256SUMS in runs/handoff.rst"
 gds-no-timestamps,2026-12-21,3533a99,finish,,,,,,,,"fill step run twice on one sealed GDS without time stamps: equal SHA256; every record but the 391 dates equal to the stamped GDS of 661cc25"
 handoff-2339cad,2026-12-21,2339cad,handoff,,,,,,,,"make handoff from a fresh clone of the release commit beside its decks, 11 min; same DEF checksum; GDS without time stamps equal to the release run's GDS; other views equal to 661cc25; SHA256SUMS in runs/handoff.rst"
+ci-1718473,2026-12-21,1718473,ci,,,,,,,,"make ci from a fresh clone with an empty HOME, with runs/signoff.csv in place, beside the release run's decks: 10 of 10 steps in 1254 s; mutants 27 of 30 and 18 of 20"
