@@ -2,8 +2,8 @@ Sign-off runs
 =============
 
 The sign-off command judged the routed chip in several runs on 2026-12-21.
-The last section, "Whole run that ended: SIGNOFF PASS", holds the run that
-signs the chip off. The first was a whole run on the route-slew-margin layout (flow scripts of commit
+The last two sections hold the run that signs the chip off
+(signoff-whole-3) and the release run (signoff-release-1). The first was a whole run on the route-slew-margin layout (flow scripts of commit
 0f9235b, configuration of commit 2a56ecd), in the background with 12 cores.
 The second judged every check but the decks on the layout that the flow
 built again with synchronizer-aware stitching (commit 76e7649), with
@@ -322,3 +322,54 @@ current density under each macro's BIST march (45 of 45), and the
 four-state reset check (XCHECK PASS). All seven own checks passed, and
 ``make signoff`` ended at 21:41:27, 3 h 14 min after the build began, 6
 minutes of which went to the refused start.
+
+Release run: SIGNOFF PASS with the release bars
+-----------------------------------------------
+
+Run signoff-release-1: a fresh clone of commit 2339cad with no build
+folder, ``make signoff SIGNOFF_DIR=build/signoff-release SIGNOFF_CORES=8
+THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--release``. Commit 2339cad holds
+the runs/signoff.csv that signoff-whole-3 wrote, and the GDS writer without
+time stamps of commit 3533a99. The flow built the same routed database (DEF
+checksum 50e5b826...). The own checks of signoff-whole-3 ran beside its
+first 13 minutes, and the hand-off build and CI beside its decks.
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 563 s
+   PASS  gatesim      22 of 22 items passed, 1382 s
+   PASS  power        5 of 5 items passed, 2405 s
+   PASS  mutants      2 of 2 items passed, 5185 s
+   PASS  ir           2 of 2 items passed, 5273 s
+   PASS  lvs          26 of 26 items passed, 7258 s
+   PASS  drc          3 of 3 items passed, 9613 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: not counted: 886 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tbuf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure lay within 2% of the record (record, 21 of 21), and the
+figures equal those of signoff-whole-3: setup +0.667 ns and hold +0.055 ns,
+82.7 mW, 2.86 and 3.34 mV of drop, mutants 27 of 30 and 18 of 20. The decks
+gave the same markers: none in the front end, the wells or the density
+rules, whose table is the same to the hundredth of a percent, and the 886
+uncounted Pad.fR markers in the back end.
+
+================================ ============= ============= =========
+Phase                            Start (UTC)   End (UTC)     Length
+================================ ============= ============= =========
+Build, synthesis to filled GDS   21:28:50      21:38:03      9 min
+Checks up to macros              21:38:09      22:14:20      36 min
+GDS held to the database         22:28         23:05:11      37 min
+mutants and ir, beside the hold  22:14         23:05:02      51 min
+Main rules (front, wells, back)  23:05:26      23:21:52      16 min
+LVS (Magic extraction, compare)  23:05:26      23:39:07      34 min
+Density rules, one core          23:05:26      00:18:15      73 min
+Verdict                                        00:18:22
+================================ ============= ============= =========
+
+The sign-off command took 2 h 40 min and the whole run from an empty build
+2 h 50 min before the own checks. The command's process peaked at 35.1 GB
+(22:33, five minutes into the hold); the machine's peak was 38.8 GB at
+23:18, during the main rules.
