@@ -360,9 +360,9 @@ uncounted Pad.fR markers in the back end.
 Phase                            Start (UTC)   End (UTC)     Length
 ================================ ============= ============= =========
 Build, synthesis to filled GDS   21:28:50      21:38:03      9 min
-Checks up to macros              21:38:09      22:14:20      36 min
+Checks up to macros              21:38:09      22:18:20      40 min
 GDS held to the database         22:28         23:05:11      37 min
-mutants and ir, beside the hold  22:14         23:05:02      51 min
+mutants, then ir, beside it      21:54         23:06:02      72 min
 Main rules (front, wells, back)  23:05:26      23:21:52      16 min
 LVS (Magic extraction, compare)  23:05:26      23:39:07      34 min
 Density rules, one core          23:05:26      00:18:15      73 min
