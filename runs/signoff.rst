@@ -295,7 +295,7 @@ Build, synthesis to filled GDS   18:26:58      18:36:53      10 min
 Refused start (see above)        18:36:53      18:42:58      6 min
 Checks up to routing             18:43:00      19:29:43      47 min
 GDS held to the database         about 19:29   20:06:00      37 min
-ir and mutants, beside the hold  19:29:43      20:05:52      36 min
+mutants and ir, beside the rest  18:52         20:05:52      73 min
 Main rules (front, wells, back)  20:06:15      20:22:09      16 min
 LVS (Magic extraction, compare)  20:06:26      20:39:36      33 min
 Density rules, one core          20:06:15      21:16:21      70 min
