@@ -373,3 +373,11 @@ The sign-off command took 2 h 40 min and the whole run from an empty build
 2 h 50 min before the own checks. The command's process peaked at 35.1 GB
 (22:33, five minutes into the hold); the machine's peak was 38.8 GB at
 23:18, during the main rules.
+
+The project's own checks after it (``make signoff`` in the same clone)
+passed seven of seven: floorplan and routed layers, pad table, scan shift
+(8 chains, 0 wrong in both simulators), BIST on the netlist (0000, and 0200
+with macro 9 stuck), current density and static drop at 1.25 times the
+peak (3.58 and 4.18 mV), and drop and current density under each macro's
+BIST march (45 of 45); the four-state reset check passed too. ``make
+signoff`` ended at 00:40:45, 3 h 12 min after the build began.
