@@ -36,3 +36,4 @@ gds-no-timestamps,2026-12-21,3533a99,finish,,,,,,,,"fill step run twice on one s
 handoff-2339cad,2026-12-21,2339cad,handoff,,,,,,,,"make handoff from a fresh clone of the release commit beside its decks, 11 min; same DEF checksum; GDS without time stamps equal to the release run's GDS; other views equal to 661cc25; SHA256SUMS in runs/handoff.rst"
 ci-1718473,2026-12-21,1718473,ci,,,,,,,,"make ci from a fresh clone with an empty HOME, with runs/signoff.csv in place, beside the release run's decks: 10 of 10 steps in 1254 s; mutants 27 of 30 and 18 of 20"
 signoff-release-1,2026-12-21,2339cad,signoff,0.667,,0.055,0,0,784093,22236,"SIGNOFF PASS with --release, 30 checks passed, record 21 of 21 within 2%; fresh clone, no build folder, 8 cores; decks as in signoff-whole-3 (density 73 min, no marker; lvs clean; 886 Pad.fR not counted; extra rules left out by the command in a release over 10,000 cells); 2 h 40 min of sign-off after 9 min of build; peak 35.1 GB in the command; own checks 7 of 7 and reset X-check passed, make signoff 3 h 12 min from an empty build"
+signoff-extra-1,2026-12-22,2339cad,signoff,,,,,,,,"signoff_extra --only drc on the release build, unfinished at 02:03 (session end): hold 00:22-01:05; extra parts LU.a, LU.d and 88 rules ended with 0 markers; LU.c/LU.c1, LU.d1 and the 179-rule part still running; main rules front 0, wells 0, back 886 Pad.fR (not counted); no verdict"

@@ -381,3 +381,35 @@ with macro 9 stuck), current density and static drop at 1.25 times the
 peak (3.58 and 4.18 mV), and drop and current density under each macro's
 BIST march (45 of 45); the four-state reset check passed too. ``make
 signoff`` ended at 00:40:45, 3 h 12 min after the build began.
+
+Extra rules, first run (unfinished)
+-----------------------------------
+
+Run signoff-extra-1: ``signoff run signoff/tbuf_extra.toml -D flow=build/flow
+-j 8 --only drc --out build/signoff-extra`` on the build of the release
+commit 2339cad, started at 00:22:30, beside the release run's own checks
+(under 5 GB). The command held the GDS to the database until 01:05:10, then
+ran the main rules, the density rules and the kit's extra rules, cut into six
+parts, each on one core in flat mode, five decks at a time. State at 02:03,
+when the session's time ran short (the run was still going, so no verdict):
+
+================ ============================ ========== ========= =========
+Part             Rules                        Started    Ended     Markers
+================ ============================ ========== ========= =========
+extra2           LU.d                         01:05:19   01:25:07  0
+extra1           LU.a                         01:05:19   01:26:22  0
+extra5           88 rules                     01:26:23   01:43:57  0
+extra3           LU.d1                        01:52:24   running
+extra4           LU.c, LU.c1                  01:05:19   running
+extra0           179 rules (NW.a and on)      01:05:19   running
+main, back end   kit's main deck              01:05:19   01:39:58  886 Pad.fR
+main, wells      kit's main deck                         01:52:16  0
+main, front end  kit's main deck                         01:56:36  0
+density          kit's density deck           01:05:19   running
+================ ============================ ========== ========= =========
+
+The 886 back-end markers are the kit's Pad.fR inside its bond pads and I/O
+cells, as in signoff-whole-3 and signoff-release-1, which the command does
+not count. After 58 minutes the parts extra0 and extra4 had not ended, so
+the extra rules need a run of more than two hours from the start, alone. It
+is the first step of the next working session.
