@@ -1,9 +1,11 @@
 Sign-off runs
 =============
 
-The sign-off command judged the routed chip in several runs on 2026-12-21.
-The last two sections hold the run that signs the chip off
-(signoff-whole-3) and the release run (signoff-release-1). The first was a whole run on the route-slew-margin layout (flow scripts of commit
+The sign-off command judged the routed chip in several runs on 2026-12-21
+and 2026-12-22. Near the end stand the run that signs the chip off
+(signoff-whole-3) and the release run (signoff-release-1); the last two
+sections hold the runs of the kit's extra DRC rules (signoff-extra-1, which
+did not end, and signoff-extra-2, which found no marker). The first was a whole run on the route-slew-margin layout (flow scripts of commit
 0f9235b, configuration of commit 2a56ecd), in the background with 12 cores.
 The second judged every check but the decks on the layout that the flow
 built again with synchronizer-aware stitching (commit 76e7649), with
@@ -413,3 +415,65 @@ cells, as in signoff-whole-3 and signoff-release-1, which the command does
 not count. After 58 minutes the parts extra0 and extra4 had not ended, so
 the extra rules need a run of more than two hours from the start, alone. It
 is the first step of the next working session.
+
+Extra rules, second run (ended: no marker)
+-------------------------------------------
+
+Run signoff-extra-2: ``signoff run signoff/tbuf_extra.toml -D flow=build/flow
+-j 8 --only drc --out build/signoff-extra2`` on the same build of the
+release commit 2339cad (DEF checksum 50e5b826..., GDS checksum
+dd5d61e1...), started at 02:22:45 on 2026-12-22 with nothing else on the
+machine. It ended at 05:20:53 (2 h 58 min) with::
+
+  PASS  drc          3 of 3 items passed, 10690 s
+  SIGNOFF PARTIAL tbuf (not signed off): 1 passed; not run: lock, design, ...
+
+  gds/wires  0 shapes of the database are missing from the GDS
+  gds/cells  0 cells differ between the GDS and the database
+  deck       ran 863 KLayout rules, density; markers in build/signoff-extra2/drc
+
+``PARTIAL`` is the verdict the command gives to a run with ``--only``; the
+chip's sign-off verdict stays that of signoff-whole-3 and signoff-release-1.
+The whole run ran 591 rules; this run ran 863, so the extra rules add 272
+rules in six parts. Each part ran flat on one core. The times come from the
+parts' own logs:
+
+================ ============================ ========== ========== =========
+Part             Rules                        Started    Ended      Markers
+================ ============================ ========== ========== =========
+(GDS hold)       the GDS held to the database 02:22:45   03:08:26
+extra2           LU.d                         03:08:29   03:30:50   0
+extra1           LU.a                         03:08:30   03:32:16   0
+extra5           88 rules: metal and via      03:32:21   03:54:19   0
+                 rules c and d, metal filler,
+                 slot rules
+extra3           LU.d1                        04:03:33   04:24:16   0
+extra4           LU.c, LU.c1                  03:08:30   04:51:01   0
+extra0           179 rules: NWell, PWell      03:08:30   05:20:46   0
+                 block, buried layers,
+                 Activ, thick gate oxide,
+                 GatPoly, implants,
+                 salicide block, contacts,
+                 bipolar devices, resistors,
+                 isolated NMOS, Schottky
+                 diode, pads, seal ring,
+                 MIM, LBE
+main, back end   kit's main deck              03:30:55   03:47:38   886 Pad.fR
+main, wells      kit's main deck              03:47:47   04:03:26   0
+main, front end  kit's main deck              03:54:26   04:08:55   0
+density          kit's density deck           03:08:30   04:18:57   0
+================ ============================ ========== ========== =========
+
+No extra rule fired. The 886 back-end markers are the kit's Pad.fR at the
+bond pads and I/O cells, as in signoff-whole-3 and signoff-release-1, which
+the command notes and does not count. As in every run, the command treats
+the SRAMs, the bond pads, the pad ring's cells and the pad fillers as the
+kit's black boxes and checks around them, not inside them.
+
+The longest part, extra0 with 179 rules, took 2 h 12 min on one core; the
+part with LU.c and LU.c1 took 1 h 43 min. The parts print nothing until they
+end, which is why the first run (above) showed no progress in them. Memory
+was sampled once a minute from 02:53 on (not before): the command's process
+stayed under 5.4 GB during the hold, and the machine's use peaked at
+21.5 GB at 03:45, with five decks running side by side. A run of the extra
+rules alone thus needs about three hours and 25 GB.
