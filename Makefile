@@ -185,8 +185,21 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_WORK)/handoff.sum
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	@ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
+# Design description of the 100 MHz grade, generated from design.json
+GRADE_DESIGN = designs/tbuf100.json
+GRADE_PERIOD = 10.0
+
+.PHONY: designs check-designs
+designs:
+	$(PYTHON) scripts/grade_design.py --period $(GRADE_PERIOD) --out $(GRADE_DESIGN)
+
+check-designs:
+	$(PYTHON) scripts/grade_design.py --period $(GRADE_PERIOD) --out $(GRADE_DESIGN) --check
+
 # Whole sign-off in its own folder, so that it can run in the background
-# while other checks write to the default one. SIGNOFF_ONLY narrows it.
+# while other checks write to the default one. SIGNOFF_ONLY narrows it, and
+# LEVEL picks the speed grade: tbuf (85 MHz, the released grade) or tbuf100.
+LEVEL ?= tbuf
 SIGNOFF_DIR ?= build/signoff-run
 SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?=
@@ -194,7 +207,7 @@ SIGNOFF_FLAGS ?=
 signoff-run: $(CHIP_GDS)
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	@echo "signoff running into $(SIGNOFF_DIR), log $(SIGNOFF_DIR).log"
-	signoff run signoff/tbuf.toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 || { tail -40 $(SIGNOFF_DIR).log; exit 1; }
+	signoff run signoff/$(LEVEL).toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 || { tail -40 $(SIGNOFF_DIR).log; exit 1; }
 	tail -40 $(SIGNOFF_DIR).log
 
 # Everything from a clean checkout to GDS, the sign-off command, then the
@@ -259,5 +272,5 @@ check-floorplan-bad:
 ci-flow: synth timing check-floorplan check-floorplan-bad
 	$(PYTHON) scripts/check_floorplan.py --flow-logs $(FLOW_DIR) --flow flow
 
-test: check-floorplan-bad
+test: check-floorplan-bad check-designs
 	$(PYTHON) -m unittest discover -s tests/unit -p "*_test.py"

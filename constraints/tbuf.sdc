@@ -9,10 +9,23 @@ if {$::MODE ni {func bist shift}} {
 }
 set shift [expr {$::MODE eq "shift"}]
 
+# Choose the speed grade (85 or 100 MHz), which sets the core clock period
+if {![info exists ::GRADE]} {
+    set ::GRADE [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 85}]
+}
+set core_periods {85 11.75 100 10.0}
+if {![dict exists $core_periods $::GRADE]} {
+    error "GRADE is $::GRADE, and must be 85 or 100"
+}
+
 # Times in ns and loads in pF, as the kit's Liberty gives them
-set clk_period [expr {$shift ? 50.0 : 11.75}]
+set core_period [dict get $core_periods $::GRADE]
+set clk_period [expr {$shift ? 50.0 : $core_period}]
 set board_load 10.0
-set crossing_bound 11.75
+
+# Bound every crossing by one core clock period, so that no bit of a Gray
+# count or of held data arrives a sampling edge later than another
+set crossing_bound $core_period
 
 # Core clock
 

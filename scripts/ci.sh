@@ -32,11 +32,12 @@ step() {
   fi
 }
 
-# Require a verdict line from the sign-off command
+# Require a verdict line from the sign-off command at one level
 signoff_step() {
-  local log=$1
-  shift
-  signoff run signoff/tbuf.toml -j 4 "$@" > "$log" 2>&1
+  local level=$1
+  local log=$2
+  shift 2
+  signoff run "signoff/$level.toml" -j 4 "$@" > "$log" 2>&1
   local status=$?
   tail -3 "$log"
   grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log" && [ "$status" -eq 0 ]
@@ -50,8 +51,12 @@ step unit-readside bash tests/unit/readside.sh
 step unit-control bash tests/unit/control.sh
 step sram-model-cases bash tests/cases/sram_models/run.sh "$out/sram_model_cases"
 
-# Testbench on the RTL under the sign-off command
-step signoff-bench-mutants signoff_step "$out/signoff-bench.out" --only lock,design,bench,coverage,mutants --out "$out/signoff-bench"
+# Testbench on the RTL under the sign-off command, at both speed grades
+# The RTL and the bench are the same at 100 MHz, so coverage and mutants run
+# at 85 MHz alone.
+step grade-designs make check-designs
+step signoff-bench-mutants signoff_step tbuf "$out/signoff-bench.out" --only lock,design,bench,coverage,mutants --out "$out/signoff-bench"
+step signoff-bench-100 signoff_step tbuf100 "$out/signoff-bench-100.out" --only lock,design,bench --out "$out/signoff-bench-100"
 
 # Synthesis through global placement, with the floorplan check
 step flow make ci-flow
@@ -59,8 +64,9 @@ step flow make ci-flow
 # Placed netlist against the RTL
 step equivalence make equivalence-placed
 
-# Constraints and taps on the placed design
-step signoff-early signoff_step "$out/signoff-early.out" --early "$FLOW_DIR/3_place.def" --out "$out/signoff-early"
+# Constraints and taps on the placed design, at both speed grades
+step signoff-early signoff_step tbuf "$out/signoff-early.out" --early "$FLOW_DIR/3_place.def" --out "$out/signoff-early"
+step signoff-early-100 signoff_step tbuf100 "$out/signoff-early-100.out" --early "$FLOW_DIR/3_place.def" --out "$out/signoff-early-100"
 
 echo
 if [ "$failed" -gt 0 ]; then

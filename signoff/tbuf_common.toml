@@ -1,8 +1,10 @@
-# Taranaki-TBUF sign-off configuration, shared by the whole run and the
-# run of the extra DRC rules
+# Taranaki-TBUF sign-off configuration, shared by both speed grades and by
+# the run of the extra DRC rules
 
+# Each grade's file sets grade and design, the JSON whose core clock period
+# the bench runs at
 patience = 3
-design = "design.json"
+design = "$design"
 
 # Layout folder; -D flow=FOLDER judges another build of the flow
 [vars]
@@ -55,17 +57,17 @@ model = ["tb/tbuf_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/ve
 [[mode]]
 name = "func"
 sdc = ["constraints/tbuf.sdc"]
-vars = { MODE = "func" }
+vars = { MODE = "func", GRADE = "$grade" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/tbuf.sdc"]
-vars = { MODE = "bist" }
+vars = { MODE = "bist", GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tbuf.sdc"]
-vars = { MODE = "shift" }
+vars = { MODE = "shift", GRADE = "$grade" }
 
 # Board side of the ports
 [[timing.port]]

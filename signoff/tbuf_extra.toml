@@ -4,6 +4,10 @@
 include = ["signoff/tbuf.limits.toml", "signoff/tbuf_common.toml"]
 name = "tbuf"
 
+[vars]
+grade = "85"
+design = "design.json"
+
 [decks]
 density = true
 extra_rules = true
