@@ -28,7 +28,7 @@ signoff-whole-1,2026-12-21,b6de5cf,signoff,,,,0,4,,,"whole run on the second fil
 own-checks-final,2026-12-21,42f3fae,checks,,,,,,,,"own checks with their cases on the final layout: floorplan and routed layers, pad table, scan shift 8 chains 0 wrong, BIST 0000, em 35.2% of bar, ir 0.298/0.348% at 1.25x, 9 cases refused; grid_bist failed on the split configuration, fixed in the next commit and passed 45 of 45"
 density-deck-final,2026-12-21,f55f645,finish,,,,,0,,,"kit's density deck by hand, 12 threads, 33 min, on the final fill: 0 markers; Activ 40.57%, GatPoly 17.22%, Metal1 to Metal5 40.96 to 55.47%, TopMetal 35.05 and 40.86%"
 ci-8988744,2026-12-21,8988744,ci,,,,,,,,"make ci from a fresh clone with an empty HOME: 10 of 10 steps in 1191 s; mutants 28 of 30 and 18 of 20"
-signoff-whole-2,2026-12-21,f55f645,signoff,,,,0,0,,,"whole run on the final fill; every check up to the decks passed; main rules: front end and wells 0 markers, back end only the 886 Pad.fR at the kit's bond pads; density and lvs unfinished when the session ended"
+signoff-whole-2,2026-12-21,f55f645,signoff,,,,0,0,,,"whole run on the final fill; every check up to the decks passed; main rules: front end and wells 0 markers, back end only the 886 Pad.fR at the kit's bond pads; density and lvs unfinished when the run was stopped before it ended"
 signoff-release-refused,2026-12-21,661cc25,signoff,,,,,,,,"make signoff with --record and --release together: the flow built, then SIGNOFF ERROR (releases compare figures with the record; write it in a run of its own); no check ran"
 signoff-whole-3,2026-12-21,661cc25,signoff,0.667,,0.055,0,0,784093,22236,"SIGNOFF PASS, 29 checks passed, with --record; fresh clone, no build folder, 8 cores alone; density 70 min on one core, no marker; lvs clean; 886 Pad.fR inside the kit's pads not counted; extra rules not run; mutants 27/30 and 18/20; 2 h 33 min of sign-off after 10 min of build; peak 36.1 GB in the command"
 handoff-661cc25,2026-12-21,661cc25,handoff,,,,,,,,"make handoff from a fresh clone beside signoff-whole-3's decks, 9 min; same DEF checksum; SHA256SUMS in runs/handoff.rst"
@@ -36,5 +36,5 @@ gds-no-timestamps,2026-12-21,3533a99,finish,,,,,,,,"fill step run twice on one s
 handoff-2339cad,2026-12-21,2339cad,handoff,,,,,,,,"make handoff from a fresh clone of the release commit beside its decks, 11 min; same DEF checksum; GDS without time stamps equal to the release run's GDS; other views equal to 661cc25; SHA256SUMS in runs/handoff.rst"
 ci-1718473,2026-12-21,1718473,ci,,,,,,,,"make ci from a fresh clone with an empty HOME, with runs/signoff.csv in place, beside the release run's decks: 10 of 10 steps in 1254 s; mutants 27 of 30 and 18 of 20"
 signoff-release-1,2026-12-21,2339cad,signoff,0.667,,0.055,0,0,784093,22236,"SIGNOFF PASS with --release, 30 checks passed, record 21 of 21 within 2%; fresh clone, no build folder, 8 cores; decks as in signoff-whole-3 (density 73 min, no marker; lvs clean; 886 Pad.fR not counted; extra rules left out by the command in a release over 10,000 cells); 2 h 40 min of sign-off after 9 min of build; peak 35.1 GB in the command; own checks 7 of 7 and reset X-check passed, make signoff 3 h 12 min from an empty build"
-signoff-extra-1,2026-12-22,2339cad,signoff,,,,,,,,"signoff_extra --only drc on the release build, unfinished at 02:03 (session end): hold 00:22-01:05; extra parts LU.a, LU.d and 88 rules ended with 0 markers; LU.c/LU.c1, LU.d1 and the 179-rule part still running; main rules front 0, wells 0, back 886 Pad.fR (not counted); no verdict"
+signoff-extra-1,2026-12-22,2339cad,signoff,,,,,,,,"signoff_extra --only drc on the release build, unfinished at 02:03, when the run was stopped before it ended: hold 00:22-01:05; extra parts LU.a, LU.d and 88 rules ended with 0 markers; LU.c/LU.c1, LU.d1 and the 179-rule part still running; main rules front 0, wells 0, back 886 Pad.fR (not counted); no verdict"
 signoff-extra-2,2026-12-22,2339cad,signoff,,,,,0,,,"signoff_extra --only drc on the release build, alone, 8 cores: PASS drc 3 of 3 items, 863 rules (591 of the whole run and 272 extra) in 10690 s, 2 h 58 min with the GDS hold of 46 min; every extra part 0 markers (LU.a, LU.c, LU.c1, LU.d, LU.d1, 88 metal/filler/slot rules, 179 front-end/device/pad/seal rules; longest 2 h 12 min); main rules front 0, wells 0, back 886 Pad.fR (not counted); density 0; machine peak 21.5 GB sampled from 02:53"

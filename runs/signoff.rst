@@ -221,8 +221,8 @@ the 886 Pad.fR markers at the kit's bond pads described above:
    back.lyrdb    886 markers: Pad.fR_M2 511, Pad.fR_TM2 99, Pad.fR_M3 69,
                  Pad.fR_M4 69, Pad.fR_M5 69, Pad.fR_TM1 69
 
-The density rules and LVS were still running on one core when the session's
-time ran out, so this run has no verdict either.
+The density rules and LVS were still running on one core when the run was
+stopped before it ended, so this run has no verdict either.
 
 Whole run that ended: SIGNOFF PASS
 ----------------------------------
@@ -393,7 +393,7 @@ commit 2339cad, started at 00:22:30, beside the release run's own checks
 (under 5 GB). The command held the GDS to the database until 01:05:10, then
 ran the main rules, the density rules and the kit's extra rules, cut into six
 parts, each on one core in flat mode, five decks at a time. State at 02:03,
-when the session's time ran short (the run was still going, so no verdict):
+when the run was stopped before it ended (so no verdict):
 
 ================ ============================ ========== ========= =========
 Part             Rules                        Started    Ended     Markers
@@ -413,8 +413,8 @@ density          kit's density deck           01:05:19   running
 The 886 back-end markers are the kit's Pad.fR inside its bond pads and I/O
 cells, as in signoff-whole-3 and signoff-release-1, which the command does
 not count. After 58 minutes the parts extra0 and extra4 had not ended, so
-the extra rules need a run of more than two hours from the start, alone. It
-is the first step of the next working session.
+the extra rules need a run of more than two hours from the start, alone,
+which signoff-extra-2 then was.
 
 Extra rules, second run (ended: no marker)
 -------------------------------------------
