@@ -38,3 +38,6 @@ ci-1718473,2026-12-21,1718473,ci,,,,,,,,"make ci from a fresh clone with an empt
 signoff-release-1,2026-12-21,2339cad,signoff,0.667,,0.055,0,0,784093,22236,"SIGNOFF PASS with --release, 30 checks passed, record 21 of 21 within 2%; fresh clone, no build folder, 8 cores; decks as in signoff-whole-3 (density 73 min, no marker; lvs clean; 886 Pad.fR not counted; extra rules left out by the command in a release over 10,000 cells); 2 h 40 min of sign-off after 9 min of build; peak 35.1 GB in the command; own checks 7 of 7 and reset X-check passed, make signoff 3 h 12 min from an empty build"
 signoff-extra-1,2026-12-22,2339cad,signoff,,,,,,,,"signoff_extra --only drc on the release build, unfinished at 02:03, when the run was stopped before it ended: hold 00:22-01:05; extra parts LU.a, LU.d and 88 rules ended with 0 markers; LU.c/LU.c1, LU.d1 and the 179-rule part still running; main rules front 0, wells 0, back 886 Pad.fR (not counted); no verdict"
 signoff-extra-2,2026-12-22,2339cad,signoff,,,,,0,,,"signoff_extra --only drc on the release build, alone, 8 cores: PASS drc 3 of 3 items, 863 rules (591 of the whole run and 272 extra) in 10690 s, 2 h 58 min with the GDS hold of 46 min; every extra part 0 markers (LU.a, LU.c, LU.c1, LU.d, LU.d1, 88 metal/filler/slot rules, 179 front-end/device/pad/seal rules; longest 2 h 12 min); main rules front 0, wells 0, back 886 Pad.fR (not counted); density 0; machine peak 21.5 GB sampled from 02:53"
+t85-release,2026-12-22,7c60a50,signoff,0.667,,0.055,,,,,"--only timing at 85 MHz on the release layout rebuilt with the grade constraints of 7c60a50 (same DEF checksum as 2339cad): 8 timing checks passed, the release figures"
+t100-before,2026-12-22,7c60a50,signoff,-1.624,-168.8,0.055,,,,,"--only timing at 100 MHz on the release layout: slack fails, 539 of 18024 endpoints: request inputs -1.623 (17), scan inputs -1.083 (7), bank reads -0.381 (512), rebuild loop -0.299 (3); every other timing check passed"
+t100-bench,2026-12-22,7c60a50,signoff,,,,,,,,"--only lock,design,bench at 100 MHz on the release RTL at 7c60a50: 16 of 16 bench items passed; latency 15 cycles, readout 100%, 0 sensor overflows"
