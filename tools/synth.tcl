@@ -61,8 +61,10 @@ foreach cell [get_cells -hierarchical {*u_gate *u_mux}] {
 puts "synth: [llength $kept] clock gates and muxes held"
 set_dont_touch $kept
 
-# Read the functional constraints
+# Read the functional constraints of the 100 MHz grade, which binds the one
+# netlist of both grades
 set MODE func
+set GRADE 100
 read_sdc constraints/tbuf.sdc
 
 # Build, with the stages that guide the equivalence check
