@@ -50,6 +50,12 @@ define run_stage
 	$(PNR_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
+# Extract a routed stage and time it at both corners
+define run_extract
+	@echo "extracting $(1)"
+	STAGE=$(1) $(PNR_ENV) $(PNR_RUN) flow/extract.tcl > $(FLOW_DIR)/extract_$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/extract_$(1).log; exit 1; }
+endef
+
 # Routing runs on its own thread count
 define run_route_stage
 	@echo "running $(1) on $(ROUTE_THREADS) threads"
@@ -111,11 +117,13 @@ $(FLOW_DIR)/clocks_4_cts.txt: $(FLOW_DIR)/clocks.sum
 	done
 	cat $(FLOW_DIR)/clocks_4_cts_func_slow.sum $(FLOW_DIR)/clocks_4_cts_func_fast.sum | tee $@
 
-$(FLOW_DIR)/route.sum: $(CTS_DB) flow/route.tcl $(FLOW_COMMON) constraints/tbuf.sdc FORCE
+$(FLOW_DIR)/route.sum: $(CTS_DB) flow/route.tcl flow/extract.tcl $(FLOW_COMMON) constraints/tbuf.sdc FORCE
 	$(stamp)
 
+# Routing, then the parasitics of the saved database in a session of its own
 $(FINAL_DB): $(FLOW_DIR)/route.sum
 	$(call run_route_stage,route)
+	$(call run_extract,6_final)
 
 # GDS: cells merged into the routed DEF, then the kit's seal ring and a tile
 # fill of our own. The merge runs in the DEF's folder, so that its vias keep
@@ -147,11 +155,12 @@ $(CHIP_GDS): $(FLOW_DIR)/finish.sum
 	@echo "wrote $@"
 
 # ECO round on the routed design
-$(FLOW_DIR)/eco.sum: $(FINAL_DB) flow/eco.tcl $(FLOW_COMMON) constraints/tbuf.sdc FORCE
+$(FLOW_DIR)/eco.sum: $(FINAL_DB) flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) constraints/tbuf.sdc FORCE
 	$(stamp)
 
 $(ECO_DB): $(FLOW_DIR)/eco.sum
 	$(call run_route_stage,eco)
+	$(call run_extract,7_eco)
 
 # Views for chip integration, from the routed layout and the finished GDS.
 # Each corner's timing view is written in a session of its own, because with

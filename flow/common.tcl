@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/pads.tcl
+set ::GRADE $grade
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -24,7 +25,7 @@ proc read_stage {name} {
 
 # Time every mode at both corners, with the clocks propagated
 # The SRAM clock pins get a wider hold uncertainty, which pads hold into them.
-proc load_scenes {} {
+proc load_scenes {{sram_margin 1}} {
   set ::clock_tree_built 1
   foreach lib $::fast_lib_files { read_liberty $lib }
   set_mode [lindex $::modes 0]
@@ -32,7 +33,7 @@ proc load_scenes {} {
     set ::MODE $mode
     read_sdc -mode $mode $::sdc_file
     set_mode $mode
-    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin}] \
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $sram_margin * $::sram_hold_margin}] \
       [get_pins -hierarchical {*/u_macro/A_CLK */u_macro/A_BIST_CLK}]
   }
   set_mode [lindex $::modes 0]

@@ -56,6 +56,54 @@ repair_design
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# Clock the bank read registers and the request port late
+# Each bank's read registers take A_DOUT a delay cell after the macro's own
+# clock, so that the read access fits the 100 MHz period; their loads have
+# the time to spare, and A_DOUT holds long after the edge. The request
+# port's capture registers take the request inputs after the host's delay
+# on req_clk, which no clk edge meets at 100 MHz. On each leaf net the moved
+# registers get a buffer, and a delay chain in front of it.
+proc pin_of {inst pin} {
+  get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/$pin"
+}
+proc delay_registers {pattern cells name} {
+  set block [ord::get_db_block]
+  set by_net [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      dict lappend by_net [[$inst findITerm CLK] getNet] $inst
+    }
+  }
+  set count 0
+  set registers 0
+  dict for {net insts} $by_net {
+    set x 0
+    set y 0
+    foreach inst $insts {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $insts] / double($dbu)}] [expr {$y / [llength $insts] / double($dbu)}]]
+    set pins [lmap inst $insts { pin_of $inst CLK }]
+    set buffer [insert_buffer -buffer_cell $::late_clock_buffer -load_pins $pins -location $location \
+      -buffer_name ${name}_${count}_buffer -net_name ${name}_${count}_clock]
+    set load [get_pins [get_full_name $buffer]/A]
+    foreach cell $cells {
+      set delay [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
+        -buffer_name ${name}_${count}_delay -net_name ${name}_${count}_delayed]
+      set load [get_pins [get_full_name $delay]/A]
+    }
+    incr count
+    incr registers [llength $insts]
+  }
+  puts "$name: $registers registers on $count leaf nets, [llength $cells] delay cells each"
+}
+foreach {name pattern kind} $late_clock_groups {
+  delay_registers $pattern [set ${kind}_delay_cells] $name
+}
+
 # Load both corners in every mode for repair
 load_scenes
 

@@ -10,25 +10,23 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Take the sign-off parasitics where a run left them
 # Each corner's SPEF goes to both scenes of that corner; without them the
-# flow's own extraction stands in.
+# flow's own extraction of the routed stage stands in.
 set signoff_parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : "build/signoff-run/parasitics"}]
 set corner_files [list slow $signoff_parasitics/slow_1p08V_125C.spef fast $signoff_parasitics/fast_1p32V_m40C.spef]
-set signoff_spef 1
 foreach {corner file} $corner_files {
-  if {![file exists $file]} { set signoff_spef 0 }
-}
-if {$signoff_spef} {
-  foreach {corner file} $corner_files {
-    foreach mode $modes {
-      read_spef -corner ${mode}_$corner $file
-    }
-    puts "parasitics of the $corner corner from $file"
+  if {![file exists $file]} {
+    set corner_files [list slow $flow_dir/6_final_slow.spef fast $flow_dir/6_final_fast.spef]
+    break
   }
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_dir/7_eco_before.spef
-  read_spef $flow_dir/7_eco_before.spef
-  puts "parasitics from the flow's own extraction"
+}
+foreach {corner file} $corner_files {
+  if {![file exists $file]} {
+    error "no parasitics of the $corner corner: extract the routed stage first"
+  }
+  foreach mode $modes {
+    read_spef -corner ${mode}_$corner $file
+  }
+  puts "parasitics of the $corner corner from $file"
 }
 report_scenes
 
@@ -117,9 +115,3 @@ foreach net {VDD VSS} {
   }
 }
 save_stage 7_eco
-
-# Time the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/7_eco.spef
-read_spef $flow_dir/7_eco.spef
-report_scenes

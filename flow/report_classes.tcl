@@ -18,11 +18,15 @@ if {[info exists ::env(DEF)]} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Read the parasitics
-if {![file exists $spef]} {
+# Read the parasitics, or estimate them from the placement before routing
+if {$spef eq "placement"} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+} elseif {[file exists $spef]} {
+  read_spef $spef
+} else {
   error "no parasitics at $spef"
 }
-read_spef $spef
 
 # Name the class of a path from its ends
 # The classes follow the speed grade's budget: bank reads, the rebuild

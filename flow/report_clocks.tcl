@@ -14,8 +14,8 @@ read_db $flow_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-if {[file exists $flow_dir/$stage.spef]} {
-  read_spef $flow_dir/$stage.spef
+if {[file exists $flow_dir/${stage}_$corner_name.spef]} {
+  read_spef $flow_dir/${stage}_$corner_name.spef
 } elseif {[regexp {^[567]_} $stage]} {
   estimate_parasitics -global_routing
 } else {

@@ -7,8 +7,8 @@ read_stage $stage
 if {$stage ne "3_place"} { set ::clock_tree_built 1 }
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-if {[file exists $flow_dir/$stage.spef]} {
-  read_spef $flow_dir/$stage.spef
+if {[file exists $flow_dir/${stage}_slow.spef]} {
+  read_spef $flow_dir/${stage}_slow.spef
 } elseif {[regexp {^5_} $stage]} {
   estimate_parasitics -global_routing
 } else {

@@ -67,12 +67,3 @@ foreach net {VDD VSS} {
   }
 }
 save_stage 6_final
-
-# Time the extracted wires
-# The database is saved first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
-read_spef $flow_dir/6_final.spef
-report_scenes
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $flow_dir/timing_6_final.txt
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $flow_dir/timing_6_final.txt

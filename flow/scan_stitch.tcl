@@ -27,10 +27,17 @@ proc clock_branch {iterm} {
 }
 
 # Group the scan flops by clock branch
+# The registers that the clock tree step clocks late form branches of their
+# own already, so that a lockup latch stands at each of their chain ends.
 set groups [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} { continue }
   set branch [clock_branch [$inst findITerm CLK]]
+  foreach {name pattern kind} $late_clock_groups {
+    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      set branch late_$name
+    }
+  }
   dict lappend groups $branch $inst
 }
 set total 0
@@ -156,9 +163,29 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_muxes [lsort -integer -index 0 $scan_muxes]
+
+# Gate each scan input with test_mode beside its pad
+# The sensor data pads would otherwise reach the first scan data pin of each
+# chain in func and bist too, a path from sen_pclk into clk that the
+# crossing bound times. With test_mode held low the gate removes it.
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+set core [$block getCoreArea]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set scan_in [[[$block findInst u_pad_sen_data_$chain] findITerm p2c] getNet]
-  set previous $scan_in
+  # Put the gate between the pad and the chain
+  set pad [$block findInst u_pad_sen_data_$chain]
+  set scan_in [[$pad findITerm p2c] getNet]
+  set gate [odb::dbInst_create $block [$db findMaster $scan_input_gate] scan_input_gate_$chain]
+  [$gate findITerm A] connect $scan_in
+  [$gate findITerm B] connect $test_mode_net
+  set previous [odb::dbNet_create $block scan_input_$chain]
+  [$gate findITerm X] connect $previous
+  lassign [[$pad findITerm p2c] getAvgXY] found x y
+  set x [expr {max([$core xMin], min([$core xMax] - [[$gate getMaster] getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$gate getMaster] getHeight], $y))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  # Stitch the flops in order
   set previous_branch ""
   foreach member [lindex $chains $chain] {
     lassign $member inst branch
@@ -187,7 +214,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $test_input connect $previous
   puts "chain $chain: [llength [lindex $chains $chain]] flops, ends on [$previous_inst getName]"
 }
-puts "stitched $total flops into $scan_chains chains with $latches lockup latches"
+puts "stitched $total flops into $scan_chains chains with $latches lockup latches and $scan_chains input gates"
 
 # Remove the scan data tie and any buffers that placement put on its net,
 # which have no loads left once every chain is stitched

@@ -90,6 +90,7 @@ set scan_map {
 }
 set scan_enable_pad u_pad_scan_en
 set lockup_latch sg13g2_dllrq_1
+set scan_input_gate sg13g2_and2_1
 
 # Placement
 set place_density 0.62
@@ -97,6 +98,8 @@ set place_pad_cells 1
 set wns_goal -0.59
 set modes {func bist shift}
 set sdc_file constraints/tbuf.sdc
+# One layout serves both speed grades, and the 100 MHz grade binds it
+set grade 100
 
 # Clock tree and repair
 set cts_cluster_size 8
@@ -112,6 +115,24 @@ set forward_outputs {pix_valid pix_error pix_data[*] req_ready}
 set forward_margin 0.65
 set forward_route_allowance 0.1
 set forward_delay_cell sg13g2_dlygate4sd1_1
+set late_clock_buffer sg13g2_buf_4
+set read_delay_cells {sg13g2_dlygate4sd3_1}
+set request_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+
+# Registers clocked a delay chain after their leaf of the tree: the read
+# registers of each bank and the request port's capture registers. Each
+# group is a clock branch of its own for scan stitching.
+set late_clock_groups {
+  bank_read_0 {^u_core/g_bank\[0\]\.u_bank_port/read_word\[\d+\]\$} read
+  bank_read_1 {^u_core/g_bank\[1\]\.u_bank_port/read_word\[\d+\]\$} read
+  bank_read_2 {^u_core/g_bank\[2\]\.u_bank_port/read_word\[\d+\]\$} read
+  bank_read_3 {^u_core/g_bank\[3\]\.u_bank_port/read_word\[\d+\]\$} read
+  bank_read_4 {^u_core/g_bank\[4\]\.u_bank_port/read_word\[\d+\]\$} read
+  bank_read_5 {^u_core/g_bank\[5\]\.u_bank_port/read_word\[\d+\]\$} read
+  bank_read_6 {^u_core/g_bank\[6\]\.u_bank_port/read_word\[\d+\]\$} read
+  bank_read_7 {^u_core/g_bank\[7\]\.u_bank_port/read_word\[\d+\]\$} read
+  request_capture {^u_core/u_request_port/(request_valid|request_strip\[\d\]|request_tile\[\d\]|req_ready)\$} request
+}
 
 # Routing
 # Metal2 is kept lightest, because crowding it slows detailed routing most.
@@ -119,4 +140,9 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+# The kit's extraction rules are nominal. The slow corner takes maximum RC
+# and the fast corner minimum RC, as 1.12 and 0.88 times the capacitance.
+set rc_corner_scale {slow 1.12 fast 0.88}
 set route_time_limit 5400

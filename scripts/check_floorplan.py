@@ -11,7 +11,7 @@ from collections import defaultdict
 DEF_ORIENT = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c", "L_HI", "L_LO", "Z"}
-TRACE_MASTERS = re.compile(r"^sg13g2_(s?lgcp|buf|inv|clkbuf|clkinv)")
+TRACE_MASTERS = re.compile(r"^sg13g2_(s?lgcp|buf|inv|clkbuf|clkinv|dlygate)")
 BUFFER_MASTERS = re.compile(r"^sg13g2_(buf|clkbuf|dlygate|inv|clkinv)")
 
 
@@ -403,10 +403,34 @@ def check_scan(check, design, settings):
                         pending.append(out)
         return found
 
+    def traced_source(net):
+        for _ in range(30):
+            if net is None or net not in driver:
+                return None
+            source, pin = driver[net]
+            master = components[source]["master"] if source in components else ""
+            if not BUFFER_MASTERS.match(master):
+                return (source, pin)
+            net = pin_net.get((source, "A"))
+        return None
+
+    def gated_input(net):
+        gate_master = settings["scan_input_gate"]
+        for inst, pin in loads.get(net, []):
+            if components.get(inst, {}).get("master") == gate_master and pin == "A":
+                if traced_source(pin_net.get((inst, "B"))) == ("u_pad_test_mode", "p2c"):
+                    return pin_net.get((inst, "X"))
+        return None
+
     lengths, problems, stitched = [], [], set()
     chains = int(settings["scan_chains"])
     for chain in range(chains):
         net = pin_net.get((f"u_pad_sen_data_{chain}", "p2c"))
+        gated = gated_input(net)
+        if gated is None:
+            problems.append(f"chain {chain} has no test_mode gate at its scan input")
+        else:
+            net = gated
         members, last_flop, last_branch, end = [], None, None, None
         for _ in range(len(flops) + 100):
             links = next_links(net) if net else []
@@ -434,7 +458,7 @@ def check_scan(check, design, settings):
             problems.append(f"chain {chain} ends on a synchronizer's first stage")
         lengths.append(len(members))
     missing = len(flops - stitched)
-    check.report(not problems, f"{chains} chains from sen_data to the pix_data muxes" + (": " + "; ".join(problems[:3]) if problems else ""))
+    check.report(not problems, f"{chains} chains from sen_data through a test_mode gate to the pix_data muxes" + (": " + "; ".join(problems[:3]) if problems else ""))
     check.report(lengths and max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
     check.report(missing == 0, f"every scan flop on a chain ({missing} left out of {len(flops)})")
 
