@@ -86,6 +86,32 @@ foreach name $primaries {
     }
   }
   say [format "%-10s %7d %9.3f %9.3f %9.3f %9.3f  %s" $name [llength $values] $low $mean $high [expr {$high - $low}] $macro_text]
+  if {$name eq "clk"} { set clk_mean $mean }
+}
+
+# Give each late group's arrival against what it is clocked after
+# A bank's read registers count from their macro's A_CLK, the request port's
+# capture registers from the mean of the clk registers.
+say "late clock groups"
+foreach {group pattern kind} $late_clock_groups {
+  set values {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[regexp $pattern [get_full_name [$pin instance]]]} {
+      set value [latency $pin]
+      if {$value ne ""} { lappend values $value }
+    }
+  }
+  if {![llength $values]} { continue }
+  set group_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {[regexp {^bank_read_(\d)$} $group -> bank]} {
+    set reference [latency [get_pins "u_core/g_bank\\\[$bank\\\].u_bank_port/u_sram/u_macro/A_CLK"]]
+    set against "A_CLK"
+  } else {
+    set reference $clk_mean
+    set against "clk mean"
+  }
+  say [format "%-16s %3d registers %9.3f ns, %+.3f ns after %s" $group [llength $values] $group_mean \
+    [expr {$group_mean - $reference}] $against]
 }
 
 # Report the skew that the timer sees between joined registers

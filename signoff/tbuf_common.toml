@@ -86,6 +86,11 @@ output_pct = [0.0, 40.0]
 name = ["req_clk", "req_ready", "ring_sdo"]
 load_ff = 10000
 
+# Request port registers clocked late
+[[timing.offset]]
+name = ["u_core/u_request_port/request_*", "u_core/u_request_port/req_ready*"]
+reason = "the request port's capture registers are clocked by a delay chain after their leaf of the clk tree, so that the request inputs arrive inside their capture window at 100 MHz, as the clocking guide derives"
+
 # Output pads into the board's 10 pF
 [[timing.macro_pin]]
 name = ["u_pad_pix_clk/pad", "u_pad_pix_valid/pad", "u_pad_pix_error/pad", "u_pad_pix_data_*/pad",
