@@ -209,6 +209,8 @@ check-designs:
 # while other checks write to the default one. SIGNOFF_ONLY narrows it, and
 # LEVEL picks the speed grade: tbuf (85 MHz, the released grade) or tbuf100.
 LEVEL ?= tbuf
+GRADE_tbuf = 85
+GRADE_tbuf100 = 100
 SIGNOFF_DIR ?= build/signoff-run
 SIGNOFF_CORES ?= 8
 SIGNOFF_ONLY ?=
@@ -223,7 +225,7 @@ signoff-run: $(CHIP_GDS)
 # project's own checks on the same layout and the four-state reset check
 .PHONY: signoff
 signoff: signoff-run
-	bash scripts/own_checks.sh --ir-run $(SIGNOFF_DIR) $(FLOW_DIR)/6_final.odb
+	bash scripts/own_checks.sh --ir-run $(SIGNOFF_DIR) --grade $(GRADE_$(LEVEL)) $(FLOW_DIR)/6_final.odb
 	bash tools/reset_xcheck.sh
 
 .PHONY: floorplan scan pdn place timing picture check-floorplan check-floorplan-bad ci-flow test
@@ -241,16 +243,18 @@ eco: $(ECO_DB)
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 # Grid drop and current density of the routed database, under the workload
-# of a whole sign-off run of it and under each macro's BIST march. It has no
-# prerequisite, so that it never starts the flow, and it fails on a missing
-# layout or run.
+# of a whole sign-off run of it and under each macro's BIST march at the
+# core clock of GRID_GRADE (85 or 100 MHz). It has no prerequisite, so that
+# it never starts the flow, and it fails on a missing layout or run.
 GRID_DB ?= $(FINAL_DB)
 GRID_DIR ?= build/grid
 GRID_WORKLOAD_RUN ?= $(SIGNOFF_DIR)
+GRID_GRADE ?= 85
+GRID_CLK_NS = $(if $(filter 100,$(GRID_GRADE)),10.0,11.75)
 .PHONY: grid-bist
 grid-bist:
-	PNR=$(PNR) PNR_RUN="$(PNR_ENV) $(PNR_RUN)" bash scripts/grid_bist.sh --db $(GRID_DB) --out $(GRID_DIR) \
-	  --workload-run $(GRID_WORKLOAD_RUN)
+	GRADE=$(GRID_GRADE) PNR=$(PNR) PNR_RUN="$(PNR_ENV) $(PNR_RUN)" bash scripts/grid_bist.sh --db $(GRID_DB) --out $(GRID_DIR) \
+	  --workload-run $(GRID_WORKLOAD_RUN) --clk-ns $(GRID_CLK_NS)
 
 # Layout picture for the README, drawn from the routed DEF
 picture: doc/layout.png

@@ -44,6 +44,16 @@ foreach port [get_ports $forward_outputs] {
   puts [format "%-12s hold %6.3f ns, then %6.3f ns with %d delay cells" $name $before [get_property $port slack_min] $steps]
 }
 puts "forwarded outputs: $added delay cells"
+
+# Keep the delay cells as they are
+# At 100 MHz the repair at global routing took every one of them for a
+# plain buffer to win setup at the pixel pads, and the hold at the fast
+# corner fell from 0.71 to 0.53 ns.
+foreach inst [$block getInsts] {
+  if {[string match forward_delay* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 detailed_placement
 check_placement -verbose
 

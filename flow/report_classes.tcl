@@ -47,7 +47,7 @@ proc path_class {from to} {
 # Collect the worst path to each endpoint, setup at the slow corner and
 # hold at the fast one
 set delay [expr {$corner_name eq "fast" ? "min" : "max"}]
-set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 3.0]
+set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 8.0]
 set worst [dict create]
 set count [dict create]
 foreach path $paths {

@@ -8,6 +8,7 @@ db=""
 netlist=""
 fault=9
 out=build/checks/bist
+clk_ns=11.75
 extra=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -16,7 +17,8 @@ while [ $# -gt 0 ]; do
     --fault) fault=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --extra) extra+=("$2"); shift 2 ;;
-    *) echo "usage: $0 [--db LAYOUT.odb | --netlist NETLIST.v] [--fault MACRO] [--extra MODEL.v] [--out DIR]" >&2; exit 2 ;;
+    --clk-ns) clk_ns=$2; shift 2 ;;
+    *) echo "usage: $0 [--db LAYOUT.odb | --netlist NETLIST.v] [--fault MACRO] [--extra MODEL.v] [--out DIR] [--clk-ns N]" >&2; exit 2 ;;
   esac
 done
 fail() { echo "bist_netlist: FAIL: $*"; exit 1; }
@@ -85,8 +87,8 @@ cat "$out/clean.build.out" "$out/fault.build.out"
 # Run both, each from a random start
 run() {
   local name=$1 expect=$2
-  echo "bist_netlist: running $name, expecting BIST_FAIL $expect"
-  timeout 1200 "$out/$name/bist_netlist" +expect_fail="$expect" +verilator+rand+reset+2 +verilator+seed+1 2>&1 \
+  echo "bist_netlist: running $name at $clk_ns ns, expecting BIST_FAIL $expect"
+  timeout 1200 "$out/$name/bist_netlist" +clk_ns="$clk_ns" +expect_fail="$expect" +verilator+rand+reset+2 +verilator+seed+1 2>&1 \
     | tee "$out/$name.log" | grep --line-buffered -v '^- ' | sed -u "s/^/$name: /"
   local status=${PIPESTATUS[0]}
   [ "$status" = 0 ] || { echo "bist_netlist: $name ended with status $status"; return 1; }

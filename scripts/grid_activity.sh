@@ -7,13 +7,15 @@ cd "$(dirname "$0")/.."
 db=build/flow/6_final.odb
 out=build/grid/activity
 window_ns=5000
+clk_ns=11.75
 jobs=4
 while [ $# -gt 0 ]; do
   case $1 in
     --db) db=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --window-ns) window_ns=$2; shift 2 ;;
-    *) echo "usage: $0 [--db LAYOUT.odb] [--out DIR] [--window-ns N]" >&2; exit 2 ;;
+    --clk-ns) clk_ns=$2; shift 2 ;;
+    *) echo "usage: $0 [--db LAYOUT.odb] [--out DIR] [--window-ns N] [--clk-ns N]" >&2; exit 2 ;;
   esac
 done
 fail() { echo "grid_activity: FAIL: $*"; exit 1; }
@@ -49,8 +51,8 @@ else
 fi
 
 # Find the march of each macro
-echo "grid_activity: running BIST without a dump"
-timeout 1200 "$out/bist/bist" +verilator+rand+reset+2 +verilator+seed+1 > "$out/bist_run.log" 2>&1
+echo "grid_activity: running BIST without a dump, clk at $clk_ns ns"
+timeout 1200 "$out/bist/bist" +clk_ns="$clk_ns" +verilator+rand+reset+2 +verilator+seed+1 > "$out/bist_run.log" 2>&1
 status=$?
 [ $status = 0 ] && [ "$(grep '^BIST ' "$out/bist_run.log" | tail -1)" = "BIST PASS" ] \
   || fail "BIST on $netlist does not pass (see $out/bist_run.log)"
@@ -80,7 +82,7 @@ marched=$(wc -l < "$windows")
 # hierarchy, so the flat instance names get it escaped.
 dump() {
   local name=$1 from=$2 to=$3
-  timeout 1200 "$out/bist/bist" +verilator+rand+reset+2 +verilator+seed+1 +dump_from_ns="$from" +dump_to_ns="$to" \
+  timeout 1200 "$out/bist/bist" +clk_ns="$clk_ns" +verilator+rand+reset+2 +verilator+seed+1 +dump_from_ns="$from" +dump_to_ns="$to" \
     +dump_file="$out/$name.vcd.raw" > "$out/$name.log" 2>&1 \
     && grep -q '^activity: window' "$out/$name.log" \
     || { echo "grid_activity: no dump of $name (see $out/$name.log)"; return 1; }

@@ -8,13 +8,15 @@ db=build/flow/6_final.odb
 out=build/grid
 activity=""
 workload_run=""
+clk_ns=11.75
 while [ $# -gt 0 ]; do
   case $1 in
     --db) db=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --activity) activity=$2; shift 2 ;;
     --workload-run) workload_run=$2; shift 2 ;;
-    *) echo "usage: $0 --workload-run SIGNOFF_RUN [--db LAYOUT.odb] [--out DIR] [--activity DIR]" >&2; exit 2 ;;
+    --clk-ns) clk_ns=$2; shift 2 ;;
+    *) echo "usage: $0 --workload-run SIGNOFF_RUN [--db LAYOUT.odb] [--out DIR] [--activity DIR] [--clk-ns N]" >&2; exit 2 ;;
   esac
 done
 fail() { echo "grid_bist: FAIL: $*"; exit 1; }
@@ -33,7 +35,7 @@ python3 scripts/grid_report.py activity --run "$workload_run" --def "$def" --out
 # Dump the BIST windows, unless a folder of them is given
 if [ -z "$activity" ]; then
   activity=$out/activity
-  scripts/grid_activity.sh --db "$db" --out "$activity" || fail "no activity windows"
+  scripts/grid_activity.sh --db "$db" --out "$activity" --clk-ns "$clk_ns" || fail "no activity windows"
 fi
 windows=$activity/windows.txt
 [ -s "$windows" ] || fail "$windows is missing"

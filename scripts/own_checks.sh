@@ -5,13 +5,15 @@ set -u
 cd "$(dirname "$0")/.."
 
 ir_run=build/checks/ir_run
+grade=85
 cases=0
 layout=""
 while [ $# -gt 0 ]; do
   case $1 in
     --ir-run) ir_run=$2; shift 2 ;;
     --cases) cases=1; shift ;;
-    -*) echo "usage: $0 [--ir-run DIR] [--cases] [LAYOUT.odb]" >&2; exit 2 ;;
+    --grade) grade=$2; shift 2 ;;
+    -*) echo "usage: $0 [--ir-run DIR] [--grade 85|100] [--cases] [LAYOUT.odb]" >&2; exit 2 ;;
     *) layout=$1; shift ;;
   esac
 done
@@ -21,6 +23,13 @@ if [ -z "$layout" ]; then
 fi
 def=${layout%.odb}.def
 logs=build/checks/own
+
+# Run clk at the speed grade's period
+case $grade in
+  85) clk_ns=11.75 ;;
+  100) clk_ns=10.0 ;;
+  *) echo "own_checks: grade $grade is neither 85 nor 100" >&2; exit 2 ;;
+esac
 mkdir -p "$logs"
 
 passed=0
@@ -68,7 +77,7 @@ else
     && echo 'doc/pad_table.rst matches the layout'"
 
   check scan_shift scripts/scan_shift.sh --db "$layout" --out build/checks/scan
-  check bist_netlist scripts/bist_netlist.sh --db "$layout" --out build/checks/bist
+  check bist_netlist scripts/bist_netlist.sh --db "$layout" --out build/checks/bist --clk-ns "$clk_ns"
 
   # Routed: current density and IR drop from the sign-off run of this layout
   case $stage in
@@ -101,7 +110,7 @@ PYTHON
 
       # The same limits under the workload and under each macro's march, from the layout alone
       check grid_bist make --no-print-directory grid-bist GRID_DB="$layout" GRID_DIR=build/checks/grid \
-        GRID_WORKLOAD_RUN="$ir_run"
+        GRID_WORKLOAD_RUN="$ir_run" GRID_GRADE="$grade"
       ;;
     *)
       echo "own_checks: em_check, ir_check and grid_bist apply to a routed layout only"

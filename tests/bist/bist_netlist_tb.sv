@@ -3,7 +3,6 @@
 `timescale 1ns / 1ps
 
 module bist_netlist_tb;
-  localparam real CLK_NS = 11.75;
   localparam real SEN_NS = 12.5;
   localparam real RING_NS = 100.0;
   localparam int ADDRESS_ID = 6'h00;
@@ -54,7 +53,13 @@ module bist_netlist_tb;
     .scan_en    (scan_en)
   );
 
-  always #(CLK_NS / 2) clk = ~clk;
+  // Run clk at the grade's period, 11.75 ns unless +clk_ns gives another
+  real clk_ns;
+
+  initial begin
+    if (!$value$plusargs("clk_ns=%f", clk_ns)) clk_ns = 11.75;
+    forever #(clk_ns / 2) clk = ~clk;
+  end
   always #(SEN_NS / 2) sen_pclk = ~sen_pclk;
   always #(RING_NS / 2) ring_clk = ~ring_clk;
 
@@ -148,7 +153,7 @@ module bist_netlist_tb;
         finish(0, $sformatf("no bist_done %0.0f us after bist_start", timeout_us));
     end
     $display("bist: done after %0.1f us (%0d clk cycles), STATUS %04x", ($realtime - started) / 1000.0,
-             int'(($realtime - started) / CLK_NS), status);
+             int'(($realtime - started) / clk_ns), status);
 
     // Judge the result
     ring_frame(0, ADDRESS_BIST_FAIL, 16'h0000, fail_bits);
