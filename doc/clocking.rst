@@ -21,6 +21,24 @@ pix_clk   pixel clock gate on clk        1 pad   gate beside the pixel pads
 The sink counts are registers and latches, without the clock gates and the
 divider, which drive clocks of their own.
 
+Speed grades
+------------
+
+One layout serves two speed grades. The 85 MHz grade runs clk at 11.75 ns,
+as the requirements give it, and the 100 MHz grade at 10.0 ns. req_clk and
+pix_clk follow clk, and sen_pclk (12.5 ns), ring_clk (100 ns) and scan shift
+(50 ns) are the same in both grades.
+
+The constraints take the core clock period from the variable GRADE (85 or
+100; 85 if it is not set), and every other period and bound follows from it.
+The bound on each crossing and on each reset release is one core clock
+period, so that no bit of a Gray count or of held data reaches its
+synchronizer a sampling edge later than another. Synthesis and every layout
+stage time the 100 MHz grade, which binds every single-cycle path. Only the
+request inputs, whose multicycle capture edge moves with the period, are
+easier at 100 MHz in hold, and their hold check does not depend on the
+period (see Request port window below).
+
 Building the trees
 ------------------
 
@@ -53,6 +71,90 @@ next to the pixel output registers and their test muxes.
 With test_mode high the two test muxes pass clk, and the sensor and ring
 registers join the clk tree through them. The shift mode then sees one clock
 over 8021 registers.
+
+Late clock groups
+-----------------
+
+Two kinds of register are clocked later than the rest of clk, on purpose:
+
+* The read registers of each bank (read_word, 64 a bank) take A_DOUT one
+  delay cell after their macro's own clock. The 2048x64 read access takes
+  9.5 ns at the slow corner with the 5% derate, which leaves too little of
+  the 10 ns period for the clock's arrival and the register's setup. The
+  registers' loads, the fetch slots and the BIST collar's compare, have the
+  time to spare. A two-cycle read is not an option, because the BIST march
+  reads a bank on every cycle through the same register.
+* The request port's capture registers (request_valid, request_strip,
+  request_tile and req_ready) take the request inputs late enough to meet
+  the host's 12.9 ns after req_clk at 100 MHz.
+
+After the tree is built, the clock tree step moves these registers on each
+leaf net behind a buffer (sg13g2_buf_4) with a delay chain in front of it:
+one sg13g2_dlygate4sd3_1 for a bank's read registers and four for the
+request port. The groups and the chains are set in the flow's settings
+(late_clock_groups). Each group is a scan branch of its own, so a chain
+enters and leaves it through a lockup latch. The sign-off configuration
+lists the request port's registers as a timing offset, because their clock
+arrives apart from the mean of the port registers.
+
+============================ ================ ================
+Group                        Slow corner      Fast corner
+============================ ================ ================
+Bank read registers, after   +0.73 to +0.79   +0.31 to +0.34
+their macro's A_CLK          ns               ns
+Request port registers,      +2.40 ns         +1.05 ns
+after the clk mean
+============================ ================ ================
+
+The figures are those of layout t1 at the clock tree stage
+(runs/clock_tree.rst).
+
+Request port window
+-------------------
+
+The host launches a request on the rising edge of req_clk at its pin and
+holds it until the next rising edge, one req_clk period (two clk periods)
+later. The request registers load only at the clk edge at which req_clk
+rises (the multicycle of two, which the request port's assertion backs),
+so each request must be captured after it has settled and before the
+host's next launch reaches the registers. Counted from the clk edge that
+raises req_clk, with the figures of layout t1 (sign-off parasitics, each
+corner alone):
+
+=============================================== ========== ==========
+Term                                            Slow       Fast
+=============================================== ========== ==========
+req_clk at its pin (divider, pad, 10 pF)        7.88 ns    3.09 ns
+Host's delay after req_clk                      12.9 ns    0 ns
+Input pad and logic to the register             2.42 ns    0.26 ns
+Data at the register, first request             23.20 ns   3.35 ns
+=============================================== ========== ==========
+
+The capture edge is two clk periods after that edge (20.0 ns at 100 MHz,
+23.5 ns at 85 MHz) plus the clock latency L of the request registers. Setup
+at the slow corner needs 2T + L - 0.35 (uncertainty) - 0.33 (setup) + 0.17
+(common path) at or after 23.20 ns, and hold at the fast corner needs the
+host's next launch, 2T + 3.35 ns, at or after 2T + L + 0.05 (uncertainty)
+- 0.10 (hold) - 0.08 (common path). So:
+
+============== =========================== ===========================
+Grade          L at the slow corner        L at the fast corner
+============== =========================== ===========================
+100 MHz        3.71 ns or more             3.47 ns or less
+85 MHz         0.21 ns or more             3.47 ns or less
+Layout t1      4.69 ns (+0.98 ns of        2.35 ns (+1.12 ns of
+               setup at 100 MHz)           hold)
+============== =========================== ===========================
+
+The clk tree alone gives L of about 2.3 ns at the slow corner, which
+misses the 100 MHz window by 1.4 ns. The four delay cells add 2.4 ns at the
+slow corner and 1.05 ns at the fast corner, which puts L inside the window
+of both grades with about 1 ns to spare on each side. The hold side does not
+depend on the period, so one delay serves both grades. The paths that the
+request registers launch (into the read check, the directory address and
+req_ready's pad) lose the same 2.4 ns and keep 1.4 ns of setup or more at
+100 MHz. req_ready leaves on the same late clock and keeps +4.70 ns of
+setup and +0.645 ns of hold against req_clk at its pin.
 
 Timing repair
 -------------

@@ -134,3 +134,86 @@ Findings
      - The shift mode leaves scan_en unconstrained, so shift and capture
        paths on the merged clock are both timed at both corners.
      - sign-off hold items of the shift mode, met at all three corners
+
+Speed grade of 100 MHz
+----------------------
+
+The 100 MHz grade was reviewed the same way before its design work, from
+the requirements and the plan's budget of each path class against the
+release layout. The rows below give its four findings (S1 to S4) and the
+faults that the work on it found later (S5, S6). Figures name the layout
+and run that gave them (runs/speed_grade.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A two-cycle bank read breaks BIST at the core clock, because the march
+       reads a bank on every cycle through the same register. Timed in one
+       cycle, the read access with its derate left -0.15 ns before any wire
+       or skew (-0.38 ns on the release layout).
+     - high
+     - No two-cycle read. Each bank's read registers are clocked one delay
+       cell after their macro (+0.72 to +0.78 ns at the slow corner, +0.31
+       to +0.34 ns at the fast corner), and their loads give up that time.
+     - sign-off setup and hold at 100 MHz in func and bist (layout t1: bank
+       reads +0.267 ns); the clock report of each late group; BIST on the
+       final netlist at 10 ns (own checks)
+   * - S2
+     - No clk edge captures the request inputs at 100 MHz. The edge at 20 ns
+       missed setup by 1.62 ns on the release layout, and the falling edge
+       at 25 ns misses hold by about 2 ns at the fast corner.
+     - medium
+     - The request port's 17 capture registers, req_ready among them, are
+       clocked by four delay cells after their leaves (+2.40 ns slow, +1.05
+       ns fast), inside the window that the clocking guide derives for both
+       grades. They are a listed timing offset at both levels, and hold and
+       removal into them are repaired at both corners. The multicycle keeps
+       the request port's assertion.
+     - sign-off setup, hold and output items of the request port at both
+       grades (layout t1: +0.979 ns setup and +1.123 ns hold on the inputs,
+       req_ready +0.645 ns hold); bench at 11.75 and 10 ns
+   * - S3
+     - sen_data drives the scan data pin of each chain's first flop in func
+       and bist too, and scan_en held low does not remove that timing path:
+       -1.08 ns under the 10 ns crossing bound on the release layout.
+     - medium
+     - Each scan input passes an AND gate with test_mode beside its pad, so
+       test_mode held low in func and bist removes the path. The floorplan
+       check requires the gate on every chain.
+     - sign-off slack at 100 MHz (no scan input path in func or bist on
+       layout t1); scan shift of all 8 chains on the final netlist; the
+       floorplan check, which refuses the release layout's ungated chains
+   * - S4
+     - With the crossing bound left at 11.75 ns and the read pointer moving
+       every 10 ns, one bit of a Gray change could reach its synchronizer
+       after a bit of the next change.
+     - low
+     - The constraints set the bound to one core clock period of the grade.
+     - sign-off sdc item at 100 MHz (max_delays_ns 10)
+   * - S5
+     - The flow's own extraction put 1.5 pF on each pad's pin shapes, which
+       showed -2.2 ns on the sensor scan inputs and -1.3 ns on the request
+       inputs where sign-off read +0.67 and +1.88 ns, so closure at 100 MHz
+       would have been steered by false paths.
+     - medium
+     - The routed database is extracted in a session of its own before any
+       Liberty is read, with the technology LEF's via resistances and the
+       slow and fast RC corners.
+     - layout t1: the flow read +0.252 ns setup and +0.036 ns hold at
+       100 MHz, sign-off +0.267 and +0.028 ns
+   * - S6
+     - At 100 MHz the repair at global routing took the delay cells in front
+       of the pixel pads for plain buffers to win setup, and the hold of
+       pix_data against pix_clk fell to 0.53 ns at the fast corner, below the
+       0.60 ns that B2 asks for.
+     - medium
+     - The forwarded outputs' delay cells are kept from repair.
+     - sign-off output_hold items; the clock report's forwarded outputs at
+       the fast corner

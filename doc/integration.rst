@@ -87,20 +87,31 @@ host:
 Clock       Dir   Frequency        Source and use
 =========== ===== ================ ===============================================
 clk         in    85.1 MHz         From an oscillator on the board. req_clk and
-                  (11.75 ns)       pix_clk are derived from it inside the chip.
-                                   At most 20 MHz (50 ns) in scan shift.
+                  (11.75 ns), or   pix_clk are derived from it inside the chip.
+                  100 MHz          At most 20 MHz (50 ns) in scan shift. See
+                  (10.0 ns)        Speed grades below.
 sen_pclk    in    up to 80 MHz     The sensor's pixel clock, with no relation to
                   (12.5 ns)        clk.
 ring_clk    in    up to 10 MHz     From the host, with no relation to clk.
                   (100 ns)
 req_clk     out   clk / 2          Forwarded to the host, which launches
-                  (23.5 ns)        req_valid, req_strip and req_tile from its
+                  (23.5 or 20 ns)  req_valid, req_strip and req_tile from its
                                    rising edge and samples req_ready there. Low
                                    while rst_n is asserted, running in test mode.
 pix_clk     out   clk              Forwarded to the host, which samples pix_valid,
-                  (11.75 ns)       pix_error and pix_data on its rising edge.
+                  (11.75 or 10 ns) pix_error and pix_data on its rising edge.
                                    Held low in test mode.
 =========== ===== ================ ===============================================
+
+Speed grades
+~~~~~~~~~~~~
+
+The chip has one layout and two speed grades. A part of the 85 MHz grade
+runs clk at up to 85.1 MHz, and a part of the 100 MHz grade at up to
+100 MHz. The port budgets below are in nanoseconds and are the same for
+both grades, so the board and the host need no change between them. The
+100 MHz grade is not released yet (see the README): until it is, run every
+part at 85.1 MHz or less.
 
 Route req_clk and pix_clk as clocks, matched to their data within the budgets
 below. Launch the request inputs from the received req_clk rather than from

@@ -14,7 +14,7 @@ pins.
 ================= ====== ==== ========== ==================================================
 Pin               Dir    Bits Clock      Function
 ================= ====== ==== ========== ==================================================
-clk               in     1    -          Core clock, 85.1 MHz
+clk               in     1    -          Core clock, 85.1 MHz, or 100 MHz in the 100 MHz grade
 rst_n             in     1    async      Core reset, low active
 sen_pclk          in     1    -          Sensor pixel clock, 80 MHz
 sen_rst_n         in     1    async      Sensor reset, low active

@@ -10,7 +10,8 @@ rebuilt pixels at one pixel per core clock. Both directions run at full rate at
 the same time.
 
 The chip is built flat in IHP SG13G2 with a pad ring of 69 pads. The core
-clock is 85.1 MHz (11.75 ns). This document is the specification of the RTL:
+clock is 85.1 MHz (11.75 ns) in the 85 MHz grade and 100 MHz (10.0 ns) in
+the 100 MHz grade of the same chip. This document is the specification of the RTL:
 formats, protocols, resets, test modes and the internal interfaces between
 units. The pins and registers seen by a user are tabled in
 :doc:`interface`, and the floorplan and budgets are in :doc:`floorplan`.
@@ -86,9 +87,10 @@ Clocks
 ========= ============================ ========== ===============================
 Clock     Source                       Period     Relation
 ========= ============================ ========== ===============================
-clk       pad clk                      11.75 ns   core, all SRAMs
-req_clk   clk divided by 2, pad out    23.5 ns    phase of clk
-pix_clk   clk through a gate, pad out  11.75 ns   forwarded clk
+clk       pad clk                      11.75 ns   core, all SRAMs (10.0 ns at
+                                                  100 MHz)
+req_clk   clk divided by 2, pad out    23.5 ns    phase of clk (20.0 ns)
+pix_clk   clk through a gate, pad out  11.75 ns   forwarded clk (10.0 ns)
 sen_pclk  pad sen_pclk                 12.5 ns    asynchronous
 ring_clk  pad ring_clk                 100 ns     asynchronous
 ========= ============================ ========== ===============================

@@ -140,3 +140,48 @@ After routing, the flow's extraction read 0.560 ns of hold at pix_data[7],
 so the routes had taken 0.05 ns of the margin. The step now aims 0.1 ns
 higher, at 0.70 ns. The pixel outputs kept 2.0 ns of setup at the slow
 corner after the first padding.
+
+Late clock groups at 100 MHz, 2026-12-22
+----------------------------------------
+
+At 100 MHz the bank reads missed setup by up to 0.38 ns and the request
+inputs by 1.62 ns on the release layout (runs/speed_grade.rst). The clock
+tree step now clocks two kinds of register late, after the tree is built
+and before repair. On every leaf net that carries such registers, they move
+behind a buffer (sg13g2_buf_4) with a delay chain in front of it:
+
+=================== =========== ============================ ===========
+Group               Registers   Delay chain                  Leaf nets
+=================== =========== ============================ ===========
+read_word, bank 0   64 a bank   one sg13g2_dlygate4sd3_1     16 to 24
+to 7                                                         a bank
+request port        17          four sg13g2_dlygate4sd3_1    7
+capture
+=================== =========== ============================ ===========
+
+Each group is a scan branch of its own (a lockup latch at each end of it in
+a chain), so that shift mode sees no skew between flops of one branch. The
+chains now hold 11 lockup latches.
+
+``make clocks`` on layout t1 (commit 15f86fa) gave these arrivals, each
+corner alone, at the clock tree stage. A bank's read registers count from
+their macro's A_CLK, the request port from the mean of the clk registers:
+
+=================== =============== ===============
+Group               Slow            Fast
+=================== =============== ===============
+bank_read_0         +0.727 ns       +0.334 ns
+bank_read_1         +0.751 ns       +0.316 ns
+bank_read_2         +0.768 ns       +0.324 ns
+bank_read_3         +0.776 ns       +0.333 ns
+bank_read_4         +0.765 ns       +0.318 ns
+bank_read_5         +0.786 ns       +0.344 ns
+bank_read_6         +0.736 ns       +0.318 ns
+bank_read_7         +0.726 ns       +0.314 ns
+request_capture     +2.397 ns       +1.048 ns
+=================== =============== ===============
+
+In the sign-off timing of layout t1 at 100 MHz (runs/speed_grade.rst), the
+fetch slots, which the read registers load, kept 1.80 ns of setup or more,
+and every macro read kept 2.48 ns of hold or more at the fast corner, so
+the later clock costs no hold there.

@@ -152,3 +152,42 @@ feed more than the next stage
 Chains                         8 of 1000/1001  8 of 1000/1001
 Router markers, antenna nets   0, 0            0, 0
 ============================== =============== ===============
+
+Flow extraction against sign-off, 2026-12-22
+--------------------------------------------
+
+The flow's final report read VIOLATED paths where sign-off read none: on
+the release layout at 85 MHz, -2.247 ns of setup (sensor scan inputs and
+request inputs) and -0.026 ns of hold, against +0.667 and +0.055 ns in
+sign-off. Each port net between a bond pad and its pad cell carried 1.5 pF
+on the pad cell's pin shapes in the flow's SPEF, where sign-off's
+extraction gives the net no parasitics at all:
+
+.. code-block:: text
+
+   *D_NET *14901 1.61992           (flow, router's session)
+   4 *51802:pad 1.51897
+   *D_NET *14901 0.0234509         (flow, fresh session without Liberty)
+   2 *51802:pad 0.0210421
+
+Extracting the saved database in a fresh session did not change it (-2.764
+ns). What did was the Liberty: the same database, extracted with the pad
+Liberty loaded, gave 1.5 pF again, and without it 0.02 pF. The routed
+stages are now extracted by flow/extract.tcl, which reads the database
+with the LEFs alone, gives each cut layer its technology LEF resistance,
+extracts at nominal RC and writes a copy for each corner with the
+capacitance times 1.12 (slow) and 0.88 (fast), as sign-off takes the kit's
+nominal rules. Liberty is read only after that, for the report. The report
+leaves out the repair's extra 0.1 ns of hold margin into the SRAMs.
+
+=========================== ================ ================ ================
+Layout, grade               Flow before      Flow after       Sign-off
+=========================== ================ ================ ================
+Release layout, 85 MHz      -2.247 / -0.026  +0.607 / -0.043  +0.667 / +0.055
+Layout t1, 100 MHz          (not run)        +0.252 / +0.036  +0.267 / +0.028
+=========================== ================ ================ ================
+
+Figures are worst setup and hold in ns over func, bist and shift at the
+slow and fast corners. The release layout's "after" hold still counted the
+0.1 ns SRAM margin, which explains the rest of its difference. On layout t1
+the flow reads within 15 ps of sign-off in setup and 8 ps in hold.
