@@ -34,10 +34,9 @@ The constraints take the core clock period from the variable GRADE (85 or
 The bound on each crossing and on each reset release is one core clock
 period, so that no bit of a Gray count or of held data reaches its
 synchronizer a sampling edge later than another. Synthesis and every layout
-stage time the 100 MHz grade, which binds every single-cycle path. Only the
-request inputs, whose multicycle capture edge moves with the period, are
-easier at 100 MHz in hold, and their hold check does not depend on the
-period (see Request port window below).
+stage time the 100 MHz grade, which binds every setup check. Hold checks do
+not depend on the period, the request inputs' included (see Request port
+window below), so they are the same at both grades.
 
 Building the trees
 ------------------
@@ -134,8 +133,8 @@ The capture edge is two clk periods after that edge (20.0 ns at 100 MHz,
 23.5 ns at 85 MHz) plus the clock latency L of the request registers. Setup
 at the slow corner needs 2T + L - 0.35 (uncertainty) - 0.33 (setup) + 0.17
 (common path) at or after 23.20 ns, and hold at the fast corner needs the
-host's next launch, 2T + 3.35 ns, at or after 2T + L + 0.05 (uncertainty)
-- 0.10 (hold) - 0.08 (common path). So:
+host's next launch, 2T + 3.347 ns, at or after 2T + L + 0.050 (uncertainty)
+- 0.101 (hold) - 0.075 (common path). So:
 
 ============== =========================== ===========================
 Grade          L at the slow corner        L at the fast corner

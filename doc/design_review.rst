@@ -160,8 +160,9 @@ and run that gave them (runs/speed_grade.rst).
        or skew (-0.38 ns on the release layout).
      - high
      - No two-cycle read. Each bank's read registers are clocked one delay
-       cell after their macro (+0.72 to +0.78 ns at the slow corner, +0.31
-       to +0.34 ns at the fast corner), and their loads give up that time.
+       cell after their macro (+0.73 to +0.79 ns at the slow corner, +0.31
+       to +0.34 ns at the fast corner, at the clock tree stage), and their
+       loads give up that time.
      - sign-off setup and hold at 100 MHz in func and bist (layout t1: bank
        reads +0.267 ns); the clock report of each late group; BIST on the
        final netlist at 10 ns (own checks)

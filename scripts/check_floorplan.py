@@ -404,22 +404,36 @@ def check_scan(check, design, settings):
         return found
 
     def traced_source(net):
+        parity = 0
         for _ in range(30):
             if net is None or net not in driver:
                 return None
             source, pin = driver[net]
             master = components[source]["master"] if source in components else ""
             if not BUFFER_MASTERS.match(master):
-                return (source, pin)
+                return (source, pin) if parity == 0 else None
+            if re.match(r"^sg13g2_(inv|clkinv)", master):
+                parity ^= 1
             net = pin_net.get((source, "A"))
         return None
 
     def gated_input(net):
-        gate_master = settings["scan_input_gate"]
-        for inst, pin in loads.get(net, []):
-            if components.get(inst, {}).get("master") == gate_master and pin == "A":
-                if traced_source(pin_net.get((inst, "B"))) == ("u_pad_test_mode", "p2c"):
-                    return pin_net.get((inst, "X"))
+        gate_family = re.sub(r"_\d+$", "", settings["scan_input_gate"])
+        pending, seen = [net], set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                master = components.get(inst, {}).get("master", "")
+                if re.sub(r"_\d+$", "", master) == gate_family and pin == "A":
+                    if traced_source(pin_net.get((inst, "B"))) == ("u_pad_test_mode", "p2c"):
+                        return pin_net.get((inst, "X"))
+                elif re.match(r"^sg13g2_(buf|clkbuf|dlygate)", master) and pin == "A":
+                    out = pin_net.get((inst, "X"))
+                    if out:
+                        pending.append(out)
         return None
 
     lengths, problems, stitched = [], [], set()

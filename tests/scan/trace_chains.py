@@ -12,6 +12,8 @@ INVERT_CELLS = re.compile(r"^sg13g2_(inv|clkinv)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LOCKUP = re.compile(r"^sg13g2_dl")
 SCAN_MUX = re.compile(r"u_pixel_out/g_scan\[(\d)\]\.u_mux/u_mux$")
+INPUT_GATE = re.compile(r"^sg13g2_and2_")
+TEST_MODE = ("u_pad_test_mode", "p2c")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "p2c", "GCLK", "L_HI", "L_LO", "Z"}
 
 
@@ -52,8 +54,25 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
 
+    def source_of(self, net):
+        """Driver of a net, traced back through buffers and pairs of inverters"""
+        parity = 0
+        for _ in range(30):
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None
+            inst, pin = drivers[0]
+            master = self.masters[inst]
+            if INVERT_CELLS.match(master):
+                parity ^= 1
+            elif not PASS_CELLS.match(master):
+                return (inst, pin) if parity == 0 else None
+            net = self.pins[inst].get("A")
+        return None
+
     def next_stages(self, net):
-        """Scan inputs reached from a net through buffers and inverters"""
+        """Scan inputs reached from a net through buffers, inverters and the
+        test_mode gate of a scan input"""
         found = []
         seen = set()
         frontier = [(net, 0, [])]
@@ -78,6 +97,10 @@ class Netlist:
                     out = self.pins[inst].get("Y")
                     if out:
                         frontier.append((out, parity ^ 1, path + [inst]))
+                elif INPUT_GATE.match(master) and pin == "A" and self.source_of(self.pins[inst].get("B")) == TEST_MODE:
+                    out = self.pins[inst].get("X")
+                    if out:
+                        frontier.append((out, parity, path + [inst]))
         return found
 
     def forward_to_pad(self, net):
