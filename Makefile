@@ -50,6 +50,15 @@ define run_stage
 	$(PNR_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
+# Check a routed stage's antennas with the open checker, which sign-off uses
+OPEN_PNR ?= openroad
+define check_open_antennas
+	@echo "checking the antennas of $(1)"
+	STAGE=$(1) FLOW_DIR=$(FLOW_DIR) $(OPEN_PNR) -exit -no_init flow/antenna_check.tcl > $(FLOW_DIR)/antenna_check_$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/antenna_check_$(1).log; exit 1; }
+	@grep '^antenna check' $(FLOW_DIR)/antenna_check_$(1).log
+endef
+
 # Extract a routed stage and time it at both corners
 define run_extract
 	@echo "extracting $(1)"
@@ -117,12 +126,23 @@ $(FLOW_DIR)/clocks_4_cts.txt: $(FLOW_DIR)/clocks.sum
 	done
 	cat $(FLOW_DIR)/clocks_4_cts_func_slow.sum $(FLOW_DIR)/clocks_4_cts_func_fast.sum | tee $@
 
-$(FLOW_DIR)/route.sum: $(CTS_DB) flow/route.tcl flow/extract.tcl $(FLOW_COMMON) constraints/tbuf.sdc FORCE
+$(FLOW_DIR)/route.sum: $(CTS_DB) flow/route.tcl flow/antenna_check.tcl flow/antenna_fix.tcl flow/extract.tcl $(FLOW_COMMON) constraints/tbuf.sdc FORCE
 	$(stamp)
 
-# Routing, then the parasitics of the saved database in a session of its own
+# Routing, a diode on each net that the open antenna checker finds at fault,
+# then the parasitics of the saved database in a session of its own
 $(FINAL_DB): $(FLOW_DIR)/route.sum
 	$(call run_route_stage,route)
+	$(call check_open_antennas,6_final)
+	@if [ -s $(FLOW_DIR)/6_final_antenna_nets.txt ]; then \
+	  echo "running antenna_fix on $(ROUTE_THREADS) threads"; \
+	  $(PNR_ENV) THREADS=$(ROUTE_THREADS) $(PNR_ROUTE_RUN) flow/antenna_fix.tcl > $(FLOW_DIR)/antenna_fix.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/antenna_fix.log; exit 1; }; \
+	  grep -E '^(diode|antenna|router|supply)' $(FLOW_DIR)/antenna_fix.log; \
+	fi
+	$(call check_open_antennas,6_final)
+	@test ! -s $(FLOW_DIR)/6_final_antenna_nets.txt \
+	  || { echo "antenna faults left: $$(tr '\n' ' ' < $(FLOW_DIR)/6_final_antenna_nets.txt)"; exit 1; }
 	$(call run_extract,6_final)
 
 # GDS: cells merged into the routed DEF, then the kit's seal ring and a tile
