@@ -41,3 +41,11 @@ signoff-extra-2,2026-12-22,2339cad,signoff,,,,,0,,,"signoff_extra --only drc on 
 t85-release,2026-12-22,7c60a50,signoff,0.667,,0.055,,,,,"--only timing at 85 MHz on the release layout rebuilt with the grade constraints of 7c60a50 (same DEF checksum as 2339cad): 8 timing checks passed, the release figures"
 t100-before,2026-12-22,7c60a50,signoff,-1.624,-168.8,0.055,,,,,"--only timing at 100 MHz on the release layout: slack fails, 539 of 18024 endpoints: request inputs -1.623 (17), scan inputs -1.083 (7), bank reads -0.381 (512), rebuild loop -0.299 (3); every other timing check passed"
 t100-bench,2026-12-22,7c60a50,signoff,,,,,,,,"--only lock,design,bench at 100 MHz on the release RTL at 7c60a50: 16 of 16 bench items passed; latency 15 cycles, readout 100%, 0 sensor overflows"
+route-t1,2026-12-22,15f86fa,route,0.252,0.000,0.036,0,0,,,"first layout at 100 MHz from an empty build: flow extraction without Liberty; 0 router markers, 0 antenna in the flow's check; 22236 logic cells"
+so100-t1,2026-12-22,e2d7a6b,signoff,0.267,,0.028,,,,,"--only timing at 100 MHz on layout t1: 8 timing checks passed; bank reads +0.267, loop +0.591, request inputs +0.979, pixel outputs hold +0.527 (below B2)"
+so85-t1,2026-12-22,e2d7a6b,signoff,2.018,,0.028,,,,,"--only timing at 85 MHz on layout t1: 8 timing checks passed"
+so100-t1-nodecks,2026-12-22,e2d7a6b,signoff,0.267,,0.028,0,,788490,23697,"every check but decks, coverage and mutants at 100 MHz on t1: 23 passed, antenna failed (net13841 at bank 7 A_ADDR[3], ratio 202.23 of 200); power 95.8 mW, drop 3.82 mV (0.32%)"
+route-t2,2026-12-22,adc48e9,route,0.239,0.000,0.039,0,0,,,"flow of adc48e9 from the placement of t1: forward delay cells kept from repair; 0 markers; flow antenna check 0"
+so100-t2,2026-12-22,adc48e9,signoff,0.255,,0.029,,,,,"--only timing at 100 MHz on layout t2: 8 timing checks passed"
+so85-t2,2026-12-22,adc48e9,signoff,2.005,,0.029,,,,,"--only timing at 85 MHz on layout t2: 8 timing checks passed"
+scan-t2,2026-12-22,25b36a5,checks,,,,,,,,"scan shift on the netlist of t2: 8 chains of 1000 and 1001 flops, 0 wrong in both simulators, traced through the scan input gates"

@@ -47,3 +47,86 @@ Next worst, read check             +1.177 ns  0
 Every failing class is one that the speed grade budget names, at about the
 figure it gives. The 100 MHz bench on the RTL passed (run t100-bench: 16 of
 16 items, latency 15 cycles, readout 100%, no sensor overflow).
+
+First layout at 100 MHz (t1)
+----------------------------
+
+Layout t1 is the whole flow of commit 15f86fa from an empty build:
+synthesis against the 100 MHz constraints, the scan input gates, the late
+clock groups, and the extraction without Liberty. Synthesis gave the same
+22,236 logic cells as at 85 MHz. The route had no marker and no antenna
+fault in the flow's own check, and the flow's extraction read +0.252 ns of
+setup and +0.036 ns of hold over every mode and corner at 100 MHz.
+
+Sign-off timing (``--only timing``, configuration of commit e2d7a6b), runs
+so100-t1 and so85-t1:
+
+.. code-block:: text
+
+   tbuf100  PASS  slack        63 of 63 items passed
+            figures: period_ns=10 setup_slack_ns=0.26746 hold_slack_ns=0.02805
+   tbuf     PASS  slack        63 of 63 items passed
+            figures: period_ns=11.75 setup_slack_ns=2.0175 hold_slack_ns=0.02805
+
+================================== ============ ============ ============
+Class, 100 MHz                     Before       t1 setup     t1 hold
+                                   (release)    (slow)       (fast)
+================================== ============ ============ ============
+Bank reads                         -0.381 ns    +0.267 ns    over +2.4 ns
+Rebuild loop                       -0.299 ns    +0.591 ns    +0.186 ns
+Request inputs                     -1.623 ns    +0.979 ns    +1.123 ns
+Scan inputs, crossing bound        -1.083 ns    no path      no path
+Pixel outputs                      +0.256 ns    +1.029 ns    +0.527 ns
+req_ready                          +4.455 ns    +4.695 ns    +0.645 ns
+================================== ============ ============ ============
+
+The rebuild loop met at 100 MHz once synthesis and repair aimed at 10 ns:
++0.591 ns at the slow corner, where the release netlist, built for 11.75
+ns, had -0.299 ns. The timing report asks for no change of the loop, so
+the RTL is left as released, and no part of the loop was moved a cycle
+ahead.
+
+Everything but the decks and the mutants, run so100-t1-nodecks, passed
+but the antenna check: 23 checks passed, among them bench (16 of 16 at
+10 ns), gatesim (22 of 22), equiv, rtl, structure, crossings, routing,
+power (95.8 mW in the workload window at 100 MHz) and ir (3.82 mV, 0.32%).
+The antenna check failed on one net:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: net13841 on Metal2 at
+         u_core/g_bank[7].u_bank_port/u_sram/u_macro/A_ADDR[3] (ratio 202.23, at most 200.00)
+
+The layout tool's own checker gave this pin 44.7 on Metal3 and nothing on
+Metal2, so neither the router's cure nor the flow's check saw it. The flow
+now checks the routed DEF with the open checker that sign-off uses and puts
+a diode beside each pin that it lists (commit c02ae08).
+
+The reviewing of the speed grade's changes found the pixel outputs short
+of the design review's margin: +0.527 ns of hold at the fast corner, which
+is 0.577 ns of data against pix_clk, below the 0.65 ns of B2. The repair at
+global routing had taken the 27 delay cells in front of the pixel pads for
+plain buffers to win setup at 100 MHz. The forwarding step now keeps them
+from repair (commit adc48e9).
+
+Second layout (t2)
+------------------
+
+Layout t2 reran the flow of commit adc48e9 from the placement of t1. The
+forwarding step kept its 27 delay cells through routing. Runs so100-t2 and
+so85-t2 (``--only timing``):
+
+.. code-block:: text
+
+   tbuf100  PASS  slack        63 of 63 items passed
+            figures: period_ns=10 setup_slack_ns=0.25457 hold_slack_ns=0.028787
+   tbuf     PASS  slack        63 of 63 items passed
+            figures: period_ns=11.75 setup_slack_ns=2.0046 hold_slack_ns=0.028787
+
+The antenna fault of t1 came back on the same net (ratio 201.75), since the
+placement was the same. The new antenna step cleared it with one diode on a
+copy of t2's routed database, and the open checker then found no fault.
+The scan shift simulation passed on t2's netlist, 8 chains of 1000 and 1001
+flops with 0 wrong bits in both simulators, once the chain trace followed
+the scan input gates.
