@@ -43,6 +43,11 @@ check failed.
    scripts/own_checks.sh build/flow/6_final.odb
    scripts/own_checks.sh --cases --ir-run build/checks/ir_final build/flow/6_final.odb
 
+``--grade 100`` runs the BIST on the netlist and the grid under each
+macro's march at the 100 MHz grade's core clock (10.0 ns) instead of 11.75
+ns; ``make signoff LEVEL=tbuf100`` passes it. The current density and IR
+drop checks take their grade from the sign-off run that they read.
+
 The floorplan check, the scan shift and the BIST run apply from the placed
 design on. The current density and IR drop checks apply to a routed layout
 and read a sign-off run of exactly that layout. You make that run with
@@ -57,11 +62,12 @@ Scan shift
 ----------
 
 The layout tool writes a Verilog netlist from the database. The chains are
-then traced in that netlist from each ``sen_data[i]`` input pad, through the
-scan data pin of each flop and through any lockup latch, buffer or inverter,
-to the test multiplexer in front of the ``pix_data[i]`` output pad. The
-trace fails when a chain breaks, forks, loops, ends on another output or
-misses a scan flop. Its result gives the exact length of each chain.
+then traced in that netlist from each ``sen_data[i]`` input pad, through its
+test_mode gate (an AND gate whose other input traces back to the test_mode
+pad), the scan data pin of each flop and any lockup latch, buffer or
+inverter, to the test multiplexer in front of the ``pix_data[i]`` output
+pad. The trace fails when a chain breaks, forks, loops, ends on another
+output or misses a scan flop. Its result gives the exact length of each chain.
 
 The testbench holds test_mode and scan_en high and runs clk at 50 ns. After a
 short reset it shifts ``2 x longest + 64`` bits into every chain (runs of

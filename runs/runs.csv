@@ -49,3 +49,5 @@ route-t2,2026-12-22,adc48e9,route,0.239,0.000,0.039,0,0,,,"flow of adc48e9 from 
 so100-t2,2026-12-22,adc48e9,signoff,0.255,,0.029,,,,,"--only timing at 100 MHz on layout t2: 8 timing checks passed"
 so85-t2,2026-12-22,adc48e9,signoff,2.005,,0.029,,,,,"--only timing at 85 MHz on layout t2: 8 timing checks passed"
 scan-t2,2026-12-22,25b36a5,checks,,,,,,,,"scan shift on the netlist of t2: 8 chains of 1000 and 1001 flops, 0 wrong in both simulators, traced through the scan input gates"
+so100-t2-nodecks,2026-12-22,adc48e9,signoff,0.255,,0.029,0,,,,"every check but decks, coverage and mutants at 100 MHz on t2: 23 passed, antenna failed on the same net as t1 (ratio 201.75); bench 16 of 16 at 10 ns, gatesim 22 of 22"
+class-t2,2026-12-22,adc48e9,checks,,,,,,,,"class report on so100-t2 parasitics, fast corner: pixel outputs hold +0.694 ns, req_ready +0.612 ns (B2 asks 0.60 of slack)"
