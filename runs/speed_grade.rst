@@ -86,6 +86,17 @@ ns, had -0.299 ns. The timing report asks for no change of the loop, so
 the RTL is left as released, and no part of the loop was moved a cycle
 ahead.
 
+A version of the decompressor that does move the difference test a cycle
+ahead was written beside this run, and not landed. It registers, for each
+of the six thresholds, the two cases in which the test does not depend on
+the west pixel and a bound on the west pixel for the two cases in which it
+does, so that the loop holds only compares of W and a one-hot select. In
+synthesis at 10 ns its loop had +1.02 ns where the released module had
+-2.41 ns, for 1,181 more cells (3.1% more cell area). A randomized
+comparison with the released module found no difference in 5 million
+cycles, and the codec unit tests and the bench at both grades passed on it.
+Since the routed loop meets by 0.59 ns without it, that change stays out.
+
 Everything but the decks and the mutants, run so100-t1-nodecks, passed
 but the antenna check: 23 checks passed, among them bench (16 of 16 at
 10 ns), gatesim (22 of 22), equiv, rtl, structure, crossings, routing,
