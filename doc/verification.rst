@@ -13,6 +13,11 @@ Testbench
 
 The bench applies clk at the period given by ``+period_ns`` (11.75 ns by
 default), sen_pclk at 12.5 ns and ring_clk at 100 ns, with unrelated phases.
+The sign-off command runs it at each grade's period: 11.75 ns at the level
+tbuf and 10.0 ns at tbuf100, whose design description
+(designs/tbuf100.json) ``make designs`` generates from design.json. CI runs
+the bench at both periods, and coverage and mutants at 11.75 ns, since the
+RTL and the bench are the same at both.
 sen_pclk can be stopped low, as a sensor may stop its clock. test_mode and
 scan_en stay low except in the two test mode checks of reset_traffic. One
 process serves each interface:
@@ -313,7 +318,8 @@ Running the bench
 ``scripts/bench.sh`` builds the bench with Verilator in ``build/bench``
 around the RTL files listed in ``design.json``, with the kit's SRAM, pad and
 standard cell models, and runs every entry of the bench's plusargs with
-``+period_ns=11.75`` added last. It prints each run's time and figures and
+``+period_ns=11.75`` added last, or the period that ``--period`` gives
+(10.0 for the 100 MHz grade). It prints each run's time and figures and
 ends with ``N passed, M failed``. Logs are in ``build/bench/logs``.
 
 ============== ==============================================================

@@ -7,15 +7,17 @@ cd "$(dirname "$0")/.."
 four_state=0
 only=""
 seed=1
+period=11.75
 files_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --four-state) four_state=1 ;;
     --only) only="$2"; shift ;;
     --seed) seed="$2"; shift ;;
+    --period) period="$2"; shift ;;
     --files) files_only=1 ;;
     *)
-      echo "usage: $0 [--four-state] [--only NAME,...] [--seed N] [--files]" >&2
+      echo "usage: $0 [--four-state] [--only NAME,...] [--seed N] [--period NS] [--files]" >&2
       exit 2 ;;
   esac
   shift
@@ -95,10 +97,10 @@ for args in "${runs[@]}"; do
   start=$(date +%s%N)
   if [ "$four_state" = 1 ]; then
     # shellcheck disable=SC2086
-    timeout 1800 tools/sim_four_state.sh "$build/bench.f" tbuf_tb "$seed" $args +period_ns=11.75 > "$log" 2>&1
+    timeout 1800 tools/sim_four_state.sh "$build/bench.f" tbuf_tb "$seed" $args +period_ns="$period" > "$log" 2>&1
   else
     # shellcheck disable=SC2086
-    timeout 300 "$build/verilator/Vtbuf_tb" $args +period_ns=11.75 > "$log" 2>&1
+    timeout 300 "$build/verilator/Vtbuf_tb" $args +period_ns="$period" > "$log" 2>&1
   fi
   status=$?
   tenths=$(( ($(date +%s%N) - start) / 100000000 ))
