@@ -192,42 +192,37 @@ Results
 
 Latency is the mean of the early and late arrival at each register, and the
 spread is the difference between the latest and the earliest register. The
-SRAM column gives the SRAM clock pins against the registers' mean. The routed
-figures come from the flow's extraction.
+late clock groups are left out of the clk row and given above. The SRAM
+column gives the SRAM clock pins against the registers' mean. The figures
+are those of the routed layout t3 (commit c02ae08, the layout of both
+grades), from the flow's extraction, which reads within 15 ps of sign-off
+(runs/route.rst), in the functional mode at 100 MHz, each corner alone:
 
-========= ======== ========== ========= ========= ===================
-Clock     Stage    Corner     Latency   Spread    SRAM pins
-========= ======== ========== ========= ========= ===================
-clk       tree     slow       3.33 ns   0.12 ns   -0.04 to +0.02 ns
-clk       tree     fast       1.63 ns   0.14 ns   -0.06 to +0.05 ns
-clk       routed   slow       4.73 ns   0.26 ns   -0.14 to +0.04 ns
-clk       routed   fast       2.04 ns   0.09 ns   -0.04 to +0.01 ns
-sen_pclk  routed   slow       3.35 ns   0.07 ns
-sen_pclk  routed   fast       1.39 ns   0.03 ns
-ring_clk  routed   slow       3.48 ns   0.14 ns
-ring_clk  routed   fast       1.45 ns   0.06 ns
-========= ======== ========== ========= ========= ===================
+========= ========== ========= ========= ===================
+Clock     Corner     Latency   Spread    SRAM pins
+========= ========== ========= ========= ===================
+clk       slow       2.58 ns   0.25 ns   -0.09 to +0.01 ns
+clk       fast       1.18 ns   0.10 ns   -0.04 to +0.02 ns
+sen_pclk  slow       1.53 ns   0.20 ns
+sen_pclk  fast       0.66 ns   0.04 ns
+ring_clk  slow       1.55 ns   0.13 ns
+ring_clk  fast       0.65 ns   0.06 ns
+========= ========== ========= ========= ===================
 
-The routed latencies of the flow include 1.6 ns (slow) of the clk port
-itself, because the flow's extraction puts 1.5 pF on the pad's own pin
-shapes. Sign-off, which does not, reads a mean clk latency of 2.75 ns at the
-slow corner on an earlier route of the same netlist, a port skew of 0.17 ns
-and a clock slew of 52 ps at the typical corner.
-
-The routed forwarded outputs have these worst slacks in the functional mode,
-each corner timed alone:
+The routed forwarded outputs have these worst slacks at 100 MHz:
 
 ============ ========== =========== ===========
 Outputs      Corner     Setup       Hold
 ============ ========== =========== ===========
-pix_*        slow       2.00 ns     2.40 ns
-pix_*        fast       4.68 ns     0.70 ns
-req_ready    slow       7.89 ns     2.33 ns
-req_ready    fast       10.55 ns    0.68 ns
+pix_*        slow       0.57 ns     2.45 ns
+pix_*        fast       3.14 ns     0.70 ns
+req_ready    slow       4.82 ns     2.17 ns
+req_ready    fast       7.30 ns     0.61 ns
 ============ ========== =========== ===========
 
 A hold slack of 0.60 ns or more at the fast corner meets the design
-review's 0.65 ns.
+review's 0.65 ns. At 85 MHz every setup figure is 1.75 ns larger (3.5 ns
+for req_ready) and the hold figures are the same.
 
 Running the reports
 -------------------

@@ -38,8 +38,17 @@ proc latency {pin} {
   expr {($early + $late) / 2.0}
 }
 
+# Name the late clock group of a register, if it has one
+proc late_group {name} {
+  foreach {group pattern kind} $::late_clock_groups {
+    if {[regexp $pattern $name]} { return $group }
+  }
+  return ""
+}
+
 # Sum up each clock's register arrivals
-# Clock gates and dividers drive clocks of their own and are no sinks. The
+# The late clock groups are given on their own below. Clock gates and
+# dividers drive clocks of their own and are no sinks. The
 # sensor and ring registers also count under clk through their test muxes,
 # and are left out of it. The SRAM clock pins are given against the mean.
 say "stage $stage, mode $::MODE, corner $corner_name"
@@ -59,6 +68,7 @@ foreach name $primaries {
     set cell [$pin instance]
     if {[get_property $cell is_macro]} { continue }
     if {[dict exists $others [get_full_name $pin]] && $name eq "clk"} { continue }
+    if {[late_group [get_full_name $cell]] ne ""} { continue }
     set drives_clock 0
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
       if {[sta::is_clock $output]} { set drives_clock 1 }
