@@ -190,7 +190,7 @@ HANDOFF_WORK ?= build/handoff_work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_VIEWS = tbuf_chip.gds tbuf_chip.lef tbuf_chip.v tbuf_chip_pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),tbuf_chip_$(corner).lib tbuf_chip_$(corner).spef) \
-  $(foreach mode,$(MODES),tbuf_chip_$(mode).sdc)
+  $(foreach mode,$(MODES),tbuf_chip_$(mode).sdc tbuf_chip_$(mode)_100.sdc)
 HANDOFF_ENV = $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
 
 $(HANDOFF_WORK)/handoff.sum: $(FINAL_DB) $(CHIP_GDS) flow/handoff.tcl $(FLOW_COMMON) constraints/tbuf.sdc FORCE

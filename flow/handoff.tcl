@@ -30,13 +30,18 @@ if {![info exists ::env(CORNER)]} {
   write_verilog -include_pwr_gnd $handoff_dir/${design}_pg.v
   puts "wrote the abstract and the netlists"
 
-  # Write the constraints of each mode
+  # Write the constraints of each mode at each speed grade
+  # The 85 MHz files keep the names of release 1.0.
   set_mode [lindex $modes 0]
-  foreach mode $modes {
-    set ::MODE $mode
-    read_sdc -mode $mode $sdc_file
-    write_sdc -mode $mode $handoff_dir/${design}_$mode.sdc
-    puts "wrote the $mode constraints"
+  foreach grade {85 100} {
+    set ::GRADE $grade
+    set suffix [expr {$grade == 85 ? "" : "_$grade"}]
+    foreach mode $modes {
+      set ::MODE $mode
+      read_sdc -mode $mode$suffix $sdc_file
+      write_sdc -mode $mode$suffix $handoff_dir/${design}_$mode$suffix.sdc
+      puts "wrote the $mode constraints of the $grade MHz grade"
+    }
   }
   exit
 }
