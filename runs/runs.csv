@@ -51,3 +51,7 @@ so85-t2,2026-12-22,adc48e9,signoff,2.005,,0.029,,,,,"--only timing at 85 MHz on 
 scan-t2,2026-12-22,25b36a5,checks,,,,,,,,"scan shift on the netlist of t2: 8 chains of 1000 and 1001 flops, 0 wrong in both simulators, traced through the scan input gates"
 so100-t2-nodecks,2026-12-22,adc48e9,signoff,0.255,,0.029,0,,,,"every check but decks, coverage and mutants at 100 MHz on t2: 23 passed, antenna failed on the same net as t1 (ratio 201.75); bench 16 of 16 at 10 ns, gatesim 22 of 22"
 class-t2,2026-12-22,adc48e9,checks,,,,,,,,"class report on so100-t2 parasitics, fast corner: pixel outputs hold +0.694 ns, req_ready +0.612 ns (B2 asks 0.60 of slack)"
+route-t3,2026-12-22,c02ae08,route,0.239,0.000,0.039,0,0,,,"route of t2's clock tree with the open antenna check: 1 fault (net13841), 1 diode, then 0; DEF 457c6cf6..., the same as the whole run's build"
+so100-t3,2026-12-22,c02ae08,signoff,0.255,,0.029,,,,,"--only timing at 100 MHz on layout t3: 8 timing checks passed; the diode changed no slack"
+clocks-t3,2026-12-22,c02ae08,checks,,,,,,,,"clock report of t3 routed, each corner alone: clk 2.58/1.18 ns, spread 0.25/0.10 ns; bank reads +0.72 to +0.78/+0.32 to +0.34 ns after A_CLK; request capture +2.47/+1.06 ns; pix hold 0.70, req_ready hold 0.61 ns at fast"
+ci-dry-74418a3,2026-12-22,74418a3,ci,,,,,,,,"make ci from a fresh clone with an empty HOME, beside a whole run: 13 of 13 steps in 24 min 37 s; mutants and coverage passed at 85 MHz, bench and early check at both grades"

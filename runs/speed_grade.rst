@@ -141,3 +141,15 @@ copy of t2's routed database, and the open checker then found no fault.
 The scan shift simulation passed on t2's netlist, 8 chains of 1000 and 1001
 flops with 0 wrong bits in both simulators, once the chain trace followed
 the scan input gates.
+
+Third layout (t3) and the whole run
+-----------------------------------
+
+Layout t3 is t2's clock tree routed again by the flow of commit c02ae08,
+whose antenna step found the same fault (net13841, one pin) with the open
+checker, put one sg13g2_antennanp beside bank 7's A_ADDR[3] and rerouted
+the net; the open checker then found no fault. Timing did not move: run
+so100-t3 gave +0.255 ns of setup and +0.029 ns of hold at 100 MHz, as t2.
+The whole run of ``make signoff LEVEL=tbuf100`` from a fresh clone of
+commit efe51e1 built the same routed database (DEF checksum 457c6cf6...),
+because the flow runs on a fixed number of threads.
