@@ -181,6 +181,23 @@ bank_read_7         +0.726 ns       +0.314 ns
 request_capture     +2.397 ns       +1.048 ns
 =================== =============== ===============
 
+On the routed layout t3 (commit c02ae08, the layout of the whole run), from
+the flow's extraction, ``STAGE=6_final`` of the same report gave:
+
+=================== =============== ===============
+Group               Slow            Fast
+=================== =============== ===============
+bank_read_0         +0.716 ns       +0.321 ns
+bank_read_1         +0.761 ns       +0.324 ns
+bank_read_2         +0.779 ns       +0.330 ns
+bank_read_3         +0.767 ns       +0.327 ns
+bank_read_4         +0.769 ns       +0.324 ns
+bank_read_5         +0.782 ns       +0.335 ns
+bank_read_6         +0.734 ns       +0.315 ns
+bank_read_7         +0.745 ns       +0.322 ns
+request_capture     +2.465 ns       +1.063 ns
+=================== =============== ===============
+
 In the sign-off timing of layout t1 at 100 MHz (runs/speed_grade.rst), the
 fetch slots, which the read registers load, kept 1.80 ns of setup or more,
 and every macro read kept 2.48 ns of hold or more at the fast corner, so
