@@ -55,3 +55,4 @@ route-t3,2026-12-22,c02ae08,route,0.239,0.000,0.039,0,0,,,"route of t2's clock t
 so100-t3,2026-12-22,c02ae08,signoff,0.255,,0.029,,,,,"--only timing at 100 MHz on layout t3: 8 timing checks passed; the diode changed no slack"
 clocks-t3,2026-12-22,c02ae08,checks,,,,,,,,"clock report of t3 routed, each corner alone: clk 2.58/1.18 ns, spread 0.25/0.10 ns; bank reads +0.72 to +0.78/+0.32 to +0.34 ns after A_CLK; request capture +2.47/+1.06 ns; pix hold 0.70, req_ready hold 0.61 ns at fast"
 ci-dry-74418a3,2026-12-22,74418a3,ci,,,,,,,,"make ci from a fresh clone with an empty HOME, beside a whole run: 13 of 13 steps in 24 min 37 s; mutants and coverage passed at 85 MHz, bench and early check at both grades"
+so85-t3-nodecks,2026-12-22,c02ae08,signoff,2.005,,0.029,0,,788700,23697,"every check but decks, coverage, mutants and record at 85 MHz on t3 (main's layout): 24 passed, antenna included; bench 16 of 16 at 11.75 ns, gatesim 22 of 22; power 83.0 mW, drop 3.38 mV (0.28%)"

@@ -153,3 +153,10 @@ so100-t3 gave +0.255 ns of setup and +0.029 ns of hold at 100 MHz, as t2.
 The whole run of ``make signoff LEVEL=tbuf100`` from a fresh clone of
 commit efe51e1 built the same routed database (DEF checksum 457c6cf6...),
 because the flow runs on a fixed number of threads.
+
+The 85 MHz grade on t3, run so85-t3-nodecks (every check but the decks,
+coverage, mutants and the record), passed 24 checks, among them the bench at
+11.75 ns (16 of 16, latency 15 cycles), gatesim (22 of 22), equiv, rtl,
+crossings, antenna, routing, power (83.0 mW against 82.7 mW on the release
+layout) and ir (3.38 mV, 0.28%), with +2.005 ns of setup and +0.029 ns of
+hold. No 85 MHz item failed on main's layout.
