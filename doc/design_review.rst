@@ -140,8 +140,9 @@ Speed grade of 100 MHz
 
 The 100 MHz grade was reviewed the same way before its design work, from
 the requirements and the plan's budget of each path class against the
-release layout. The rows below give its four findings (S1 to S4) and the
-faults that the work on it found later (S5, S6). Figures name the layout
+release layout. The rows below give its four findings (S1 to S4), the
+faults that the work on it found later (S5, S6), and the one fault that a
+review of the changed plan and scripts found (S7). Figures name the layout
 and run that gave them (runs/speed_grade.rst).
 
 .. list-table::
@@ -218,3 +219,15 @@ and run that gave them (runs/speed_grade.rst).
      - The forwarded outputs' delay cells are kept from repair.
      - sign-off output_hold items; the clock report's forwarded outputs at
        the fast corner
+   * - S7
+     - The scan shift check traced each chain from its sensor data pad
+       through buffers and inverters only, so with the test_mode gate in
+       place every chain "reached nothing", and the scan simulation on the
+       final netlist, which S3 names as its cover, could not run.
+     - medium
+     - The trace passes an AND gate from its first input to its output when
+       its other input traces back to the test_mode pad through buffers and
+       pairs of inverters; the floorplan check does the same, for any drive
+       strength of the gate and behind hold buffers.
+     - scan shift on the netlist of t2: 8 chains, 0 wrong bits in both
+       simulators (run scan-t2); the floorplan check on t2's routed DEF
