@@ -477,3 +477,39 @@ was sampled once a minute from 02:53 on (not before): the command's process
 stayed under 5.4 GB during the hold, and the machine's use peaked at
 21.5 GB at 03:45, with five decks running side by side. A run of the extra
 rules alone thus needs about three hours and 25 GB.
+
+Whole run at 100 MHz: SIGNOFF PASS
+----------------------------------
+
+Run signoff-whole-100-1: a fresh clone of commit efe51e1 with an empty build
+folder, ``make signoff LEVEL=tbuf100 SIGNOFF_FLAGS=--record`` on 8 cores,
+from 16:52:57 to 19:39 on 2026-12-22 (2 h 46 min). The flow built the GDS
+in 13 minutes, with the antenna step's one diode, to the routed database of
+layout t3 (DEF checksum 457c6cf6...). The command took 2 h 7 min 39 s, and
+the machine's use peaked at 37.1 GB at 18:26, while the command held the
+GDS to the database. A CI run from a fresh clone ran beside it for its
+first 25 minutes, and the 85 MHz checks of layout t3 for its first 40.
+
+.. code-block:: text
+
+   PASS  lvs          26 of 26 items passed, 7178 s
+   PASS  drc          3 of 3 items passed, 7652 s
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+         note: not counted: 886 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   PASS  mutants      2 of 2 items passed, 4207 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=95.789 period_ns=10 setup_slack_ns=0.25457 hold_slack_ns=0.028787 ...
+   SIGNOFF PASS tbuf100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed, among them bench (16 of 16 at 10 ns), gatesim (22 of
+22), coverage, mutants, equiv, rtl, crossings, antenna, routing, power, ir,
+the kit's main and density rules and LVS. The mutants' survivors were 2 of
+30 and 2 of 20. The project's own checks then passed 7 of 7 at the 100 MHz
+grade (scan shift of 8 chains with 0 wrong bits in both simulators, BIST on
+the netlist at 10 ns with BIST_FAIL 0000 and 0200 with macro 9 stuck, the
+current density and drop at 1.25 times the peak, and ``make grid-bist
+GRID_GRADE=100``, 45 of 45), and the four-state reset check passed.
+
+The kit's extra rules were not run on this layout. The tbuf level has not
+yet had a whole run on it, and runs/signoff.csv keeps the tbuf figures of
+the release layout until it has.
