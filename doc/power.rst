@@ -262,3 +262,32 @@ Limits of the analysis
 - The workload's activity comes from the sign-off run, because the
   simulator's compiler stops with an internal error when the top-level
   testbench is built with a trace.
+
+100 MHz grade
+-------------
+
+At 100 MHz the same grid carries more current, because the core and the
+output pads switch 18% more often. The figures below come from the whole
+run signoff-whole-100-1 (commit efe51e1, main's layout t3) and the
+project's own checks that ``make signoff LEVEL=tbuf100`` ran on it, with
+the workload at 10 ns and each macro's march at 10 ns. The sign-off command
+gave 95.8 mW in the workload window (83.0 mW at 85 MHz on the same layout,
+run so85-t3-nodecks).
+
+============================== =========== =========== ================
+Figure at 1.25 times the peak  VDD         VSS         Limit
+============================== =========== =========== ================
+Static drop, sign-off workload 4.03 mV     4.78 mV     24 mV (2%)
+                               (0.34%)     (0.40%)
+Static drop, layout tool,      5.83 mV     12.63 mV    24 mV
+workload
+Static drop, layout tool,      6.30 mV     14.50 mV    24 mV
+worst BIST march               (bank 0)    (bank 4)
+============================== =========== =========== ================
+
+The worst current density of the sign-off workload is 33.1% of the allowed
+current (70% of the DC limit) on the Metal1 pins of cells, and every via
+and strap is below 7%. Under the marches the worst item of the grid is
+10.4% on Metal5 (bank 2). The worst pad current rises to 16.0 mA (bank 2's
+march), against the 31 mA a pad for which the grid was sized. The 100 MHz
+grade therefore keeps both grid limits with the margin of the 85 MHz grade.
