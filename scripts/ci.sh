@@ -32,6 +32,49 @@ step() {
   fi
 }
 
+# Start one step in the background; its verdict is taken by wait_steps
+background=()
+step_background() {
+  local name=$1
+  shift
+  echo "ci: $name started"
+  rm -f "$out/$name.status"
+  (
+    started=$SECONDS
+    "$@" > "$out/$name.log" 2>&1
+    status=$?
+    echo "$status $((SECONDS - started))" > "$out/$name.status"
+    exit "$status"
+  ) &
+  background+=("$name:$!")
+}
+
+# Wait for every background step and count each; a step that left no
+# status line (killed, or crashed before it) fails
+wait_steps() {
+  local entry name pid status seconds
+  for entry in "${background[@]}"; do
+    name=${entry%%:*}
+    pid=${entry##*:}
+    wait "$pid"
+    status=$?
+    seconds="?"
+    if [ -s "$out/$name.status" ]; then
+      read -r _ seconds < "$out/$name.status"
+    fi
+    if [ "$status" -eq 0 ] && [ -s "$out/$name.status" ]; then
+      passed=$((passed + 1))
+      echo "ci: $name passed in $seconds s"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "ci: $name FAILED in $seconds s, last lines of $out/$name.log:"
+      tail -15 "$out/$name.log" | sed 's/^/  /'
+    fi
+  done
+  background=()
+}
+
 # Require a verdict line from the sign-off command at one level
 signoff_step() {
   local level=$1
@@ -43,19 +86,21 @@ signoff_step() {
   grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log" && [ "$status" -eq 0 ]
 }
 
-# Unit tests and the reference model
+# The reference model
 step model python3 model/tbuf_model.py selftest
 step model-cases python3 tests/unit/model_test.py
-step unit-codec bash tests/unit/codec.sh
-step unit-readside bash tests/unit/readside.sh
-step unit-control bash tests/unit/control.sh
-step sram-model-cases bash tests/cases/sram_models/run.sh "$out/sram_model_cases"
+step grade-designs make check-designs
 
-# Testbench on the RTL under the sign-off command, at both speed grades
+# Unit tests, each in a build folder of its own, side by side with the
+# testbench on the RTL under the sign-off command, at both speed grades.
 # The RTL and the bench are the same at 100 MHz, so coverage and mutants run
 # at 85 MHz alone.
-step grade-designs make check-designs
+step_background unit-codec bash tests/unit/codec.sh
+step_background unit-readside bash tests/unit/readside.sh
+step_background unit-control bash tests/unit/control.sh
+step_background sram-model-cases bash tests/cases/sram_models/run.sh "$out/sram_model_cases"
 step signoff-bench-mutants signoff_step tbuf "$out/signoff-bench.out" --only lock,design,bench,coverage,mutants --out "$out/signoff-bench"
+wait_steps
 step signoff-bench-100 signoff_step tbuf100 "$out/signoff-bench-100.out" --only lock,design,bench --out "$out/signoff-bench-100"
 
 # Synthesis through global placement, with the floorplan check
