@@ -58,3 +58,4 @@ ci-dry-74418a3,2026-12-22,74418a3,ci,,,,,,,,"make ci from a fresh clone with an 
 so85-t3-nodecks,2026-12-22,c02ae08,signoff,2.005,,0.029,0,,788700,23697,"every check but decks, coverage, mutants and record at 85 MHz on t3 (main's layout): 24 passed, antenna included; bench 16 of 16 at 11.75 ns, gatesim 22 of 22; power 83.0 mW, drop 3.38 mV (0.28%)"
 signoff-whole-100-1,2026-12-22,efe51e1,signoff,0.255,,0.029,0,0,788700,23697,"make signoff LEVEL=tbuf100 with --record from a fresh clone: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 2 h 46 min, 37.1 GB peak; own checks 7 of 7 at 100 MHz (grid-bist 45 of 45), reset X-check passed; power 95.8 mW"
 ci-par-901a850,2026-12-22,901a850,ci,,,,,,,,"make ci from a fresh clone with an empty HOME and the unit tests side by side with the bench step (scripts/ci.sh of the next commit), beside a whole run: 13 of 13 steps in 15 min 27 s, against 24 min 37 s with every step in turn"
+signoff-whole-85-1,2026-12-22,901a850,signoff,2.005,,0.029,0,0,788700,23697,"make signoff LEVEL=tbuf with --record from a fresh clone, on the build of efe51e1: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 2 h 40 min, 37.8 GB peak; own checks 7 of 7 at 85 MHz (grid-bist 45 of 45), reset X-check passed; power 83.0 mW; tbuf figures of main layout written to runs/signoff.csv"

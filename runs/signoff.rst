@@ -510,6 +510,49 @@ the netlist at 10 ns with BIST_FAIL 0000 and 0200 with macro 9 stuck, the
 current density and drop at 1.25 times the peak, and ``make grid-bist
 GRID_GRADE=100``, 45 of 45), and the four-state reset check passed.
 
-The kit's extra rules were not run on this layout. The tbuf level has not
-yet had a whole run on it, and runs/signoff.csv keeps the tbuf figures of
-the release layout until it has.
+The kit's extra rules were not run on this layout. At the time of this run
+runs/signoff.csv still held the tbuf figures of the release layout; the
+tbuf level's whole run on main's layout is signoff-whole-85-1 (below).
+
+Whole run at 85 MHz on main's layout: SIGNOFF PASS
+--------------------------------------------------
+
+Run signoff-whole-85-1: a fresh clone of commit 901a850 with an empty build
+folder, ``make signoff LEVEL=tbuf SIGNOFF_FLAGS=--record`` on 8 cores, from
+20:40:19 to 23:20 on 2026-12-22 (2 h 40 min). Commits from efe51e1 to
+901a850 change records, documents, reports and the hand-off constraints,
+not the build: the flow built the GDS in 11 minutes, with the antenna
+step's one diode, to the same routed database as signoff-whole-100-1
+(DEF checksum 457c6cf6...). The command ran from 20:51:26 to 22:57:46
+(7580 s). The machine's use peaked at 37.8 GB at 22:07, while the command
+held the GDS to the database; a CI run from a fresh clone ran beside it
+from 21:58 to 22:14, after the mutants had ended.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 380 s
+   PASS  gatesim      22 of 22 items passed, 1450 s
+   PASS  mutants      2 of 2 items passed, 3987 s
+   PASS  lvs          26 of 26 items passed, 6814 s
+   PASS  drc          3 of 3 items passed, 7580 s
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=82.961 period_ns=11.75 setup_slack_ns=2.0046 hold_slack_ns=0.028787 ...
+   SIGNOFF PASS tbuf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed, among them bench (16 of 16 at 11.75 ns), gatesim (22 of
+22), coverage, mutants, equiv, rtl, crossings, antenna, routing, power, ir,
+the kit's main and density rules and LVS. The mutants' survivors were 2 of
+30 and 2 of 20, the same four as at 100 MHz. The command wrote the tbuf
+figures of main's layout into runs/signoff.csv, in place of those of the
+release layout (commit 24778e6): setup +2.005 ns, hold +0.029 ns, power
+83.0 mW, cell area 788,700 um2, 23,697 cells in the sign-off count.
+
+The project's own checks then passed 7 of 7 at the 85 MHz grade: the
+floorplan and pad table, scan shift of 8 chains with 0 wrong bits in both
+simulators, BIST on the netlist at 11.75 ns with BIST_FAIL 0000 and 0200
+with macro 9 stuck, the current density at 1.25 times the peak (30.0% of
+the bar at worst, Metal1 cell pins), the drop at 1.25 times the peak (3.58
+and 4.23 mV, 0.30% and 0.35%) and ``make grid-bist GRID_GRADE=85``, 45 of
+45 (BIST drop at worst 5.38 mV on VDD and 12.34 mV on VSS, pads 13.7 mA).
+The four-state reset check passed.
