@@ -160,3 +160,10 @@ coverage, mutants and the record), passed 24 checks, among them the bench at
 crossings, antenna, routing, power (83.0 mW against 82.7 mW on the release
 layout) and ir (3.38 mV, 0.28%), with +2.005 ns of setup and +0.029 ns of
 hold. No 85 MHz item failed on main's layout.
+
+The whole run of ``make signoff LEVEL=tbuf SIGNOFF_FLAGS=--record`` from a
+fresh clone of commit 901a850 (signoff-whole-85-1, runs/signoff.rst) built
+the same routed database again and ended in ``SIGNOFF PASS tbuf`` with 29
+checks, the decks, coverage and mutants among them, with the same setup,
+hold and power as so85-t3-nodecks; the project's own checks passed 7 of 7
+at 85 MHz.
