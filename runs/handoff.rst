@@ -59,3 +59,46 @@ view has the same sum as at commit 661cc25.
    e03ef17732d495d0523c9ed94a1b3638c1368ce324e281cbe248166666078898  tbuf_chip_func.sdc
    daf8a6df9bf10bb616481eef5e9eb86a68d30838058fe1b023978247a7d7e5bf  tbuf_chip_bist.sdc
    5308cf4df3b8d88224da71353b81c412180133ffe3a30ff7a947d1b0b42f153d  tbuf_chip_shift.sdc
+
+Commit 24778e6, release 1.1 (run handoff-24778e6)
+-------------------------------------------------
+
+A fresh clone of commit 24778e6, the commit of the release runs of release
+1.1, with no build folder, ``make handoff`` with the flow's pinned thread
+counts (4, and 8 for routing), from 01:31:55 to 01:43:48 on 2026-12-23,
+beside the project's own checks of signoff-release-100-1
+(runs/signoff.rst). The flow built the routed database of main's layout t3
+(DEF checksum 457c6cf6...), and the GDS has the same SHA256 sum as the GDS
+that signoff-whole-85-1 and signoff-release-100-1 streamed in their own
+clones. The constraints come at both grades: tbuf_chip_MODE.sdc at 85 MHz
+(11.75 ns), the same files as in release 1.0, and tbuf_chip_MODE_100.sdc at
+100 MHz, which differ from them only in the core period and the crossing
+bound (10.0 ns in place of 11.75 ns); the shift mode's constraints are the
+same at both grades.
+
+.. code-block:: text
+
+   9917e6233bf4453f3cf422e37c1e8f98321dcb83d5fb9e9982bf3ab5af5133cf  tbuf_chip.gds
+   fa8f4624ee47bfc1f57da89395341737c750b050084bfb5932a3411afd91b858  tbuf_chip.lef
+   32c5cd6741cebdb03ae029eb3310f9c5dae3852df68d0cb0f89a501698a4085f  tbuf_chip.v
+   6469a4712f95c2c8664ed26f67bc42a33513179f508bfb9cced6043a71e5fbcd  tbuf_chip_pg.v
+   abd38e73ec1334f14b7343771ad870c29380280cd81e9392b2db89e14bbd40f9  tbuf_chip_slow_1p08V_125C.lib
+   9adf912964a51ea65e2240c1b033dfb36032822fbbf07df9d5f7836f47be4da3  tbuf_chip_slow_1p08V_125C.spef
+   887d190c3252e8d6332cad533973b7d98a434c4a7d6ef87ca62404525ae6099d  tbuf_chip_typ_1p20V_25C.lib
+   336ca1a51ccaf07fce6a8fe938a35dd5fbcb0d07234cc7423909caf2fb8b0990  tbuf_chip_typ_1p20V_25C.spef
+   ec93221df9a283c41a73344f4bdd16c62d27b7f958ce0db7c7d567977509d4b3  tbuf_chip_fast_1p32V_m40C.lib
+   ecbd56b850550e3b8f431754b95f41a5afa16b6ea9e50d504f1ee8af3faa5ce5  tbuf_chip_fast_1p32V_m40C.spef
+   e03ef17732d495d0523c9ed94a1b3638c1368ce324e281cbe248166666078898  tbuf_chip_func.sdc
+   855616aa8f5f028cf82b40dd41c66e115671fe1c4272a1e4d58f8d4504951bf6  tbuf_chip_func_100.sdc
+   daf8a6df9bf10bb616481eef5e9eb86a68d30838058fe1b023978247a7d7e5bf  tbuf_chip_bist.sdc
+   b94d593a3237bbe13799290ea1a658f24799f70ec3c2d870ebc5d926c05c4c12  tbuf_chip_bist_100.sdc
+   5308cf4df3b8d88224da71353b81c412180133ffe3a30ff7a947d1b0b42f153d  tbuf_chip_shift.sdc
+   5308cf4df3b8d88224da71353b81c412180133ffe3a30ff7a947d1b0b42f153d  tbuf_chip_shift_100.sdc
+
+The Liberty and parasitics views of each corner are written with the
+functional constraints at the flow's grade, 100 MHz (the handoff logs read a
+worst setup slack of +0.241 ns at the slow corner and a worst hold slack of
++0.068 ns at the fast one, from the platform's extraction); their arcs are
+the layout's delays, which do not depend on the grade. The release run of
+the level tbuf on this commit is still to come; until it has passed, these
+views are of a commit released at 100 MHz only.

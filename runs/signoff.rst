@@ -556,3 +556,42 @@ the bar at worst, Metal1 cell pins), the drop at 1.25 times the peak (3.58
 and 4.23 mV, 0.30% and 0.35%) and ``make grid-bist GRID_GRADE=85``, 45 of
 45 (BIST drop at worst 5.38 mV on VDD and 12.34 mV on VSS, pads 13.7 mA).
 The four-state reset check passed.
+
+Release run at 100 MHz: SIGNOFF PASS
+------------------------------------
+
+Run signoff-release-100-1: a fresh clone of commit 24778e6, which holds the
+records of both levels, with an empty build folder, ``make signoff
+LEVEL=tbuf100 SIGNOFF_FLAGS=--release`` on 8 cores, from 23:13:34 on
+2026-12-22 to 01:53 on 2026-12-23 (2 h 40 min). The flow built the same
+routed database (DEF checksum 457c6cf6...) and a GDS with the same SHA256
+sum as signoff-whole-85-1's (9917e623...). The command ran from 23:24:27 to
+01:29:55 (7528 s) with the release bars; the machine's use peaked at
+36.8 GB at 00:06. The hand-off of the same commit (runs/handoff.rst) ran
+beside the project's own checks, after the command had ended.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3935 s
+         note: survivor 29 (all): rtl/tbuf_compressor.sv:321: u_core.u_compressor.output_words is never reset
+   PASS  lvs          26 of 26 items passed, 6947 s
+   PASS  drc          3 of 3 items passed, 7528 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... power_mw=95.789 period_ns=10 setup_slack_ns=0.25457 hold_slack_ns=0.028787 ...
+   SIGNOFF PASS tbuf100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed, and every recorded figure equalled the record of
+signoff-whole-100-1 (21 of 21 record items). The mutant draw caught 27 of
+30 over the whole design and 18 of 20 in the control logic: the third
+survivor is mutant 29 (the compressor's output words without reset), which
+the analysis set aside in signoff-whole-100-1 and signoff-whole-85-1 and
+not here; the bar of 26 of 30 holds (README, What is open). The project's
+own checks then passed 7 of 7 at 100 MHz, with the same figures as after
+signoff-whole-100-1 (drop 4.03 and 4.78 mV at 1.25 times the peak,
+``make grid-bist GRID_GRADE=100`` 45 of 45, BIST_FAIL 0000 at 10 ns, 0
+wrong scan bits), and the four-state reset check passed.
+
+The kit's extra rules, which the command leaves out of a release of this
+size, have not been run on this layout yet. The release run of the level
+tbuf on the same commit is still to come.
