@@ -61,3 +61,4 @@ ci-par-901a850,2026-12-22,901a850,ci,,,,,,,,"make ci from a fresh clone with an 
 signoff-whole-85-1,2026-12-22,901a850,signoff,2.005,,0.029,0,0,788700,23697,"make signoff LEVEL=tbuf with --record from a fresh clone, on the build of efe51e1: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 2 h 40 min, 37.8 GB peak; own checks 7 of 7 at 85 MHz (grid-bist 45 of 45), reset X-check passed; power 83.0 mW; tbuf figures of main layout written to runs/signoff.csv"
 handoff-24778e6,2026-12-23,24778e6,handoff,,,,,,,,"make handoff from a fresh clone of the release commit of release 1.1: 16 views in 12 min, DEF checksum 457c6cf6..., GDS sum 9917e623... as in signoff-whole-85-1 and signoff-release-100-1; constraints at 85 and 100 MHz"
 signoff-release-100-1,2026-12-23,24778e6,signoff,0.255,,0.029,0,0,788700,23697,"make signoff LEVEL=tbuf100 with --release from a fresh clone: SIGNOFF PASS, 30 checks passed, record 21 of 21 within bounds; mutants 27 of 30 and 18 of 20; 2 h 40 min, 36.8 GB peak; own checks 7 of 7 at 100 MHz, reset X-check passed"
+signoff-release-85-1,2026-12-23,24778e6,signoff,2.005,,0.029,0,0,788700,23697,"make signoff (level tbuf) with --release from a fresh clone, alone: SIGNOFF PASS, 30 checks passed, record 21 of 21 within bounds; DEF 457c6cf6..., GDS 9917e623... as in signoff-release-100-1; mutants 27 of 30 and 18 of 20; command 7986 s, 2 h 50 min in all, 38.1 GB peak; own checks 7 of 7 at 85 MHz, reset X-check passed"

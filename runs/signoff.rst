@@ -1,11 +1,15 @@
 Sign-off runs
 =============
 
-The sign-off command judged the routed chip in several runs on 2026-12-21
-and 2026-12-22. Near the end stand the run that signs the chip off
-(signoff-whole-3) and the release run (signoff-release-1); the last two
-sections hold the runs of the kit's extra DRC rules (signoff-extra-1, which
-did not end, and signoff-extra-2, which found no marker). The first was a whole run on the route-slew-margin layout (flow scripts of commit
+The sign-off command judged the routed chip in several runs from
+2026-12-21 to 2026-12-23. The runs of release 1.0 come first: the run that
+signs it off (signoff-whole-3), its release run (signoff-release-1) and two
+runs of the kit's extra DRC rules (signoff-extra-1, which did not end, and
+signoff-extra-2, which found no marker). The runs of release 1.1 on main's
+layout follow: the whole runs with ``--record`` at both levels
+(signoff-whole-100-1, signoff-whole-85-1), the release runs of commit
+24778e6 (signoff-release-100-1, signoff-release-85-1) and the kit's extra
+rules on that build (signoff-extra-3). The first was a whole run on the route-slew-margin layout (flow scripts of commit
 0f9235b, configuration of commit 2a56ecd), in the background with 12 cores.
 The second judged every check but the decks on the layout that the flow
 built again with synchronizer-aware stitching (commit 76e7649), with
@@ -593,5 +597,51 @@ signoff-whole-100-1 (drop 4.03 and 4.78 mV at 1.25 times the peak,
 wrong scan bits), and the four-state reset check passed.
 
 The kit's extra rules, which the command leaves out of a release of this
-size, have not been run on this layout yet. The release run of the level
-tbuf on the same commit is still to come.
+size, were run on the build of this clone afterwards (signoff-extra-3,
+below).
+
+Release run at 85 MHz: SIGNOFF PASS
+-----------------------------------
+
+Run signoff-release-85-1: a fresh clone of commit 24778e6 with an empty
+build folder, ``make signoff SIGNOFF_FLAGS=--release`` (level tbuf, the
+default) on 8 cores, alone, from 02:25:54 to 05:15:50 on 2026-12-23 (2 h
+50 min). The flow built the same routed database (DEF checksum
+457c6cf6...) and a GDS with the same SHA256 sum (9917e623...) as
+signoff-whole-85-1 and signoff-release-100-1. The command ran from 02:36:52
+to 04:49:58 (7986 s) with the release bars; the machine's use peaked at
+38.1 GB at 03:26, while the command held the GDS to the database.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4385 s
+         note: survivor 2 (all): rtl/tbuf_compressor.sv:286: u_core.u_compressor.complete is never reset
+         note: survivor 12 (all): rtl/tbuf_sync.sv:15: u_core.u_pixel_fifo.g_read_pointer_sync[0].u_sync.sync_stage is never reset
+         note: survivor 29 (all): rtl/tbuf_compressor.sv:321: u_core.u_compressor.output_words is never reset
+   PASS  lvs          26 of 26 items passed, 7545 s
+   PASS  drc          3 of 3 items passed, 7986 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: not counted: 886 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... power_mw=82.961 period_ns=11.75 setup_slack_ns=2.0046 hold_slack_ns=0.028787 ...
+   SIGNOFF PASS tbuf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed, and every recorded figure equalled the record of
+signoff-whole-85-1 (21 of 21 record items): setup +2.005 ns, hold
++0.029 ns, power 83.0 mW, 23,697 cells in the sign-off count. As in
+signoff-release-100-1, the mutant draw caught 27 of 30 over the whole
+design, with mutant 29 among the survivors, and 18 of 20 in the control
+logic; the bar of 26 of 30 holds. The mutants took 4385 s against 3935 s
+there, which made the command 7.6 minutes longer.
+
+The project's own checks then passed 7 of 7 at 85 MHz, with the figures of
+signoff-whole-85-1: the floorplan and pad table, scan shift of 8 chains
+with 0 wrong bits in both simulators, BIST on the netlist at 11.75 ns with
+BIST_FAIL 0000 and 0200 with macro 9 stuck, current density 30.0% of the
+allowed current at 1.25 times the peak (Metal1 cell pins; the bar is 70%),
+drop 3.58 and 4.23 mV at 1.25 times the peak, and ``make grid-bist
+GRID_GRADE=85`` 45 of 45, its table equal to that of signoff-whole-85-1.
+The four-state reset check passed.
+
+With this run and signoff-release-100-1, commit 24778e6 has passed the
+release runs of both levels.
