@@ -109,9 +109,10 @@ Speed grades
 The chip has one layout and two speed grades. A part of the 85 MHz grade
 runs clk at up to 85.1 MHz, and a part of the 100 MHz grade at up to
 100 MHz. The port budgets below are in nanoseconds and are the same for
-both grades, so the board and the host need no change between them. The
-100 MHz grade is not released yet (see the README): until it is, run every
-part at 85.1 MHz or less.
+both grades, so the board and the host need no change between them. Both
+grades are signed off on the same GDS, each against its own limits (see
+the README), so a part of the 100 MHz grade may run clk at any frequency up
+to 100 MHz.
 
 Route req_clk and pix_clk as clocks, matched to their data within the budgets
 below. Launch the request inputs from the received req_clk rather than from

@@ -295,3 +295,7 @@ Metal1 pins of cells; every via and strap is below 8% at 85 MHz and below
 13.7 mA at 85 MHz and 16.0 mA at 100 MHz (bank 2's march), against the 31 mA
 a pad for which the grid was sized. The 100 MHz grade therefore keeps both
 grid limits with the margin of the 85 MHz grade.
+
+The release runs of commit 24778e6, signoff-release-85-1 and
+signoff-release-100-1, built the same layout and repeated every figure of
+this section in their own checks.

@@ -99,6 +99,7 @@ The Liberty and parasitics views of each corner are written with the
 functional constraints at the flow's grade, 100 MHz (the handoff logs read a
 worst setup slack of +0.241 ns at the slow corner and a worst hold slack of
 +0.068 ns at the fast one, from the platform's extraction); their arcs are
-the layout's delays, which do not depend on the grade. The release run of
-the level tbuf on this commit is still to come; until it has passed, these
-views are of a commit released at 100 MHz only.
+the layout's delays, which do not depend on the grade. The commit has
+since passed the release runs of both levels (signoff-release-100-1 and
+signoff-release-85-1, runs/signoff.rst), whose GDS has the sum above, so
+these are the hand-off views of release 1.1 at both grades.

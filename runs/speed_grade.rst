@@ -167,3 +167,10 @@ the same routed database again and ended in ``SIGNOFF PASS tbuf`` with 29
 checks, the decks, coverage and mutants among them, with the same setup,
 hold and power as so85-t3-nodecks; the project's own checks passed 7 of 7
 at 85 MHz.
+
+The release runs of commit 24778e6, each from a fresh clone with an empty
+build folder, built the same routed database and GDS once more and ended in
+``SIGNOFF PASS`` with the release bars at both levels, every recorded
+figure equal to the record: signoff-release-100-1 (``SIGNOFF PASS
+tbuf100``, 30 checks) and signoff-release-85-1 (``SIGNOFF PASS tbuf``, 30
+checks), with the project's own checks 7 of 7 at each grade.
