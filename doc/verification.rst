@@ -494,6 +494,11 @@ build/mutants-b/run1, which therefore met the bar over all modules exactly. In
 build/mutants-b/run2, run3 and run4 it was set aside. With the kit's macro models
 a busy machine still leaves 26 of 30 over all modules, and with the bench's
 macro models it leaves one more than the bar.
+The proof also missed its time in both release runs of release 1.1
+(signoff-release-100-1 and signoff-release-85-1, commit 24778e6), the
+second with nothing else on the machine while its mutants ran: both caught
+27 of 30 over all modules. A quiet machine therefore does not assure that
+the mutant is set aside, and the margin over the bar is one mutant.
 
 One control mutant (the strip writer's idle flag with its line term stuck)
 stalls BIST in its drain. The bist run then takes the aimed start for the

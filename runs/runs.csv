@@ -62,3 +62,4 @@ signoff-whole-85-1,2026-12-22,901a850,signoff,2.005,,0.029,0,0,788700,23697,"mak
 handoff-24778e6,2026-12-23,24778e6,handoff,,,,,,,,"make handoff from a fresh clone of the release commit of release 1.1: 16 views in 12 min, DEF checksum 457c6cf6..., GDS sum 9917e623... as in signoff-whole-85-1 and signoff-release-100-1; constraints at 85 and 100 MHz"
 signoff-release-100-1,2026-12-23,24778e6,signoff,0.255,,0.029,0,0,788700,23697,"make signoff LEVEL=tbuf100 with --release from a fresh clone: SIGNOFF PASS, 30 checks passed, record 21 of 21 within bounds; mutants 27 of 30 and 18 of 20; 2 h 40 min, 36.8 GB peak; own checks 7 of 7 at 100 MHz, reset X-check passed"
 signoff-release-85-1,2026-12-23,24778e6,signoff,2.005,,0.029,0,0,788700,23697,"make signoff (level tbuf) with --release from a fresh clone, alone: SIGNOFF PASS, 30 checks passed, record 21 of 21 within bounds; DEF 457c6cf6..., GDS 9917e623... as in signoff-release-100-1; mutants 27 of 30 and 18 of 20; command 7986 s, 2 h 50 min in all, 38.1 GB peak; own checks 7 of 7 at 85 MHz, reset X-check passed"
+signoff-extra-3,2026-12-23,24778e6,signoff,,,,,0,,,"signoff_extra --only drc on the build of 24778e6 (GDS 9917e623..., that of both release runs of release 1.1), 8 cores, alone after the first 25 min: PASS drc 3 of 3 items, 863 rules (main, density and 272 extra) in 10385 s, 2 h 55 min with the GDS hold of 47 min; every extra part 0 markers (longest 2 h 8 min); main rules front 0, wells 0, back 886 Pad.fR (not counted); density 0; peak 21.5 GB"

@@ -645,3 +645,59 @@ The four-state reset check passed.
 
 With this run and signoff-release-100-1, commit 24778e6 has passed the
 release runs of both levels.
+
+Extra rules on the layout of release 1.1 (ended: no marker)
+-----------------------------------------------------------
+
+Run signoff-extra-3: ``signoff run signoff/tbuf_extra.toml -D flow=build/flow
+-j 8 --only drc --out build/signoff-extra`` on the build of commit 24778e6
+made by signoff-release-100-1 (DEF checksum 457c6cf6..., GDS SHA256
+9917e623..., the GDS of both release runs), from 04:50:57 to 07:45:49 on
+2026-12-23 (2 h 55 min). It started when the command of
+signoff-release-85-1 had ended, beside that run's own checks (to 05:15),
+and then ran alone. It ended with::
+
+  PASS  drc          3 of 3 items passed, 10385 s
+  SIGNOFF PARTIAL tbuf (not signed off): 1 passed; not run: lock, design, ...
+
+  gds/wires  0 shapes of the database are missing from the GDS
+  gds/cells  0 cells differ between the GDS and the database
+  deck       ran 863 KLayout rules, density; markers in build/signoff-extra/drc
+
+As in signoff-extra-2, ``PARTIAL`` is the verdict of a run with ``--only``;
+the sign-off verdicts of release 1.1 are those of its release runs. The
+times come from the parts' own logs; each part ran flat on one core:
+
+================ ============================ ========== ========== =========
+Part             Rules                        Started    Ended      Markers
+================ ============================ ========== ========== =========
+(GDS hold)       the GDS held to the database 04:50:57   05:37:55
+extra2           LU.d                         05:37:55   05:55:04   0
+extra1           LU.a                         05:37:55   05:57:59   0
+extra5           88 rules: metal and via      05:58:00   06:17:06   0
+                 rules c and d, metal filler,
+                 slot rules
+extra3           LU.d1                        06:23:47   06:45:21   0
+extra4           LU.c, LU.c1                  05:37:55   07:20:57   0
+extra0           179 rules: NWell, PWell      05:37:55   07:45:33   0
+                 block, buried layers,
+                 Activ, thick gate oxide,
+                 GatPoly, implants,
+                 salicide block, contacts,
+                 bipolar devices, resistors,
+                 isolated NMOS, Schottky
+                 diode, pads, seal ring,
+                 MIM, LBE
+main, back end   kit's main deck              05:55:06   06:08:45   886 Pad.fR
+main, wells      kit's main deck              06:08:49   06:23:43   0
+main, front end  kit's main deck              06:17:09   06:29:22   0
+density          kit's density deck           05:37:55   06:42:08   0
+================ ============================ ========== ========== =========
+
+No extra rule fired on the layout of release 1.1. The 886 back-end markers
+are the kit's Pad.fR at the bond pads and I/O cells, the same count as in
+every earlier run, which the command notes and does not count; the SRAMs,
+bond pads, pad ring cells and pad fillers are the kit's black boxes, checked
+around and not inside. The longest part, extra0, took 2 h 8 min. The
+machine's use, sampled once a minute, peaked at 21.5 GB at 06:07, with
+five decks running side by side.
