@@ -264,7 +264,7 @@ Limits of the analysis
   testbench is built with a trace.
 
 Main's layout at both grades
----------------------------
+----------------------------
 
 Release 1.1 serves the 85 MHz and the 100 MHz grade with one layout
 (main's layout t3). At 100 MHz the same grid carries more current, because
