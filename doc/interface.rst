@@ -65,8 +65,10 @@ first line of a frame starts a new strip. A frame whose height is not a
 multiple of eight ends with a partial strip. Its missing rows read as zero.
 Lines may be up to 1024 pixels long. A strip is as wide as its widest line,
 rounded up to eight pixels, and pixels missing from a shorter line read as
-zero. Pixels that arrive while the sensor side, the core or the ring
-configuration stop capture are dropped until the next frame start.
+zero. Pixels that arrive while the sensor side or the core is in reset, or
+while BIST drains or marches, are dropped until the next frame start.
+CONTROL.capture is sampled at each frame start. A frame that starts while it
+is 0 is dropped whole, and a frame already being taken is taken whole.
 
 Request and pixel ports
 -----------------------
@@ -74,7 +76,11 @@ Request and pixel ports
 The host drives req_valid, req_strip and req_tile from req_clk. A request is
 accepted at a rising req_clk edge at which req_valid and req_ready are high.
 req_ready is low while rst_n is asserted, while a BIST drain or march is in
-progress and while all READ_TILES fetch slots are taken.
+progress and while all READ_TILES fetch slots are taken. A fetch slot is freed
+while pixel 62 of its answer is rebuilt, two clk cycles before that beat
+leaves the pins, or at once for a rejected request when its turn comes. When
+all slots were taken, req_ready rises at the next rising req_clk edge after
+one is freed.
 
 Every accepted request is answered, in request order, by either:
 
@@ -97,22 +103,33 @@ Registers
 ---------
 
 The register ring frame is 24 bits: start bit, write bit, 6-bit address and
-16-bit data, most significant bit first. Reads return the value in the data
-field of the frame as it leaves ring_sdo, one ring_clk cycle after the frame
-entered.
+16-bit data, most significant bit first. The chip drives each bit on ring_sdo
+from the rising ring_clk edge at which it samples that bit on ring_sdi, so the
+next device on the ring takes it one edge later. Reads return the value in the
+data field of the frame as it leaves ring_sdo.
 
 ======= ========== ==== ======= ==============================================
 Address Name       Type Reset   Fields
 ======= ========== ==== ======= ==============================================
 0x00    ID         ro   0x5442  Chip identifier
-0x01    CONTROL    rw   0x0001  bit 0 capture (1 = take frames);
-                                bit 1 bist_start (write 1 to start, reads 0)
+0x01    CONTROL    rw   0x0001  bit 0 capture (1 = take frames), sampled at
+                                each frame start, so a frame that starts while
+                                it is 0 is dropped whole and a frame already
+                                being taken is taken whole;
+                                bit 1 bist_start (write 1 to start, reads 0);
+                                bits 15:2 read 0
 0x02    STATUS     ro   0       bit 0 ready (core out of reset, not in BIST);
-                                bit 1 bist_busy; bit 2 bist_done;
-                                bit 3 bist_pass (all macros passed);
-                                bit 4 frame_active; bit 5 strip_valid (a strip
-                                completed since reset or BIST)
-0x03    STRIPS     ro   0       bits 7:0 last completed strip number;
+                                bit 1 bist_busy (ready is 0 and bist_busy 1
+                                from the bist_start write to the end of BIST,
+                                the drain included); bit 2 bist_done;
+                                bit 3 bist_pass (all macros passed), cleared
+                                with bist_done when a BIST starts;
+                                bit 4 frame_active (a frame is being taken, 0
+                                for a dropped frame); bit 5 strip_valid (a
+                                strip completed since reset or BIST)
+0x03    STRIPS     ro   0       bits 7:0 number of the last completed strip,
+                                the last one whose directory entries are all
+                                written;
                                 bits 15:8 first strip number of the current frame
 0x04    OVERFLOW   ro   0       Sensor overflow count (saturates at 65535)
 0x05    BIST_FAIL  ro   0       bit i = 1: macro i failed (0 to 7 banks,
@@ -123,10 +140,14 @@ STATUS, STRIPS, OVERFLOW and BIST_FAIL come from a snapshot taken in the core
 clock domain at the start bit of every frame. While the core is in reset they
 read 0. The overflow count is cleared by rst_n and sen_rst_n.
 
-The host finds readable strips from STRIPS: the last completed strip number
-``L`` and the 28 before it (mod 256) are complete, unless a reset, the end of
-BIST or an abandoned strip intervened. Strip ``L - 29`` is readable too,
-except in a short window around the start of a new strip.
+STRIPS tells you which strips the chip keeps. With ``L`` the last completed
+strip, the chip keeps ``L`` and the 28 strips before it (mod 256), unless a
+reset, the end of BIST or an abandoned strip intervened. It keeps strip
+``L - 29`` too, except in a short window around the start of a new strip. A
+tile of a kept strip is readable only while the ring still holds its words
+(rule 5 in the specification, Slot table and request checks). The ring holds
+16 strips of 1024-pixel lines stored raw, so tiles of the older kept strips
+can already be overwritten.
 
 Requests that meet
 ------------------
@@ -158,6 +179,7 @@ Ring access during BIST             Reads work; STATUS shows bist_busy. A second
                                     bist_start is ignored. CONTROL.capture takes
                                     effect after BIST.
 Ring access during rst_n            Status reads return 0, CONTROL keeps its value.
+                                    A bist_start written then is ignored.
 Request in the first cycle after    Accepted if req_ready is high; it is low
 rst_n ends                          until the reset synchronizer releases the
                                     core and the first request phase passes.

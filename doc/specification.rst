@@ -120,7 +120,8 @@ Reset      Effect
 rst_n      Resets every clk register: slot table (every slot unavailable), ring write
            pointer (0), strip number (0), fetch slots, BIST results, status snapshot.
            Resets both halves of the pixel FIFO (the write half asynchronously, released
-           by its own sen_pclk synchronizer). req_ready is low and req_clk is held low
+           by its own sen_pclk synchronizer). req_ready is low while it is asserted.
+           req_clk stops low within three clk cycles of rst_n falling and stays low
            while it is asserted. The strip writer drops pixels until the next frame start.
            Ring registers keep their values. Status reads return 0 while the core is in
            reset.
@@ -158,11 +159,12 @@ kind  Meaning
 
 The sensor port registers sen_data, sen_fval and sen_lval at the pads. A pixel
 is valid when both registered strobes are high. A line end is written in the
-cycle after lval falls, and a frame end in the cycle after fval falls. When
-both fall in the same cycle, one frame end is written. A frame end also ends
-the line. At most one entry is written per sen_pclk cycle. An entry that finds
-the FIFO full is dropped and counts once in the overflow count, a 16-bit
-counter that saturates at 65535.
+first cycle with lval low, so one cycle of blanking between lines is enough. A
+frame end is written in the first cycle with fval low. When both fall in the
+same cycle, one frame end is written. A frame end also ends the line. At most
+one entry is written per sen_pclk cycle. An entry that finds the FIFO full is
+dropped and counts once in the overflow count, a 16-bit counter that saturates
+at 65535.
 
 Strips and strip buffers
 ------------------------
@@ -181,8 +183,8 @@ frame end or new line start. Its last word is written with the missing pixels
 as zero. Pixels past column 1023 are dropped. The strip writer keeps the
 number of words of each of the eight lines.
 
-A strip is complete after its eighth line ends, or when a frame end or a frame
-start closes it with one to seven lines. The strip buffer is then handed to
+A strip is closed after its eighth line ends, or when a frame end or a frame
+start ends it with one to seven lines. The strip buffer is then handed to
 the tile former with:
 
 * the strip number,
@@ -192,9 +194,12 @@ the tile former with:
 
 The writer then fills the other strip buffer. If that buffer is still being
 read by the tile former, the writer stops taking FIFO entries until it is
-free, and the FIFO may overflow. After any reset, after the end of BIST, while
-CONTROL.capture is 0 and while a BIST drain is pending, the writer drops
-entries until the next frame start (kind 2) that it may take.
+free, and the FIFO may overflow. After rst_n, sen_rst_n or the end of BIST,
+the writer drops entries until the next frame start (kind 2). CONTROL.capture
+is sampled at each frame start. A frame that starts while it is 0 is dropped
+whole, and a frame already being taken is taken whole. While a BIST drain or
+march is in progress, the writer takes and drops every entry, so these entries
+do not count as overflows.
 
 The tile former reads tiles 0 to tile count - 1 of the full buffer. For tile
 ``t`` it reads rows 0 to 7 at address ``row*128 + t``. A row at or beyond the
@@ -304,10 +309,12 @@ complete) by rst_n and at the end of BIST. A slot becomes unavailable when the
 strip writer starts a strip with that slot, and complete again, with the new
 tag and tile count, when that strip's last directory entry is written. The
 strip being filled and the strip being compressed are therefore never
-readable. The 29 most recent completed strips always are, and the 30th is
-too except in the short window in which the last entry of one strip is still
-being written while a new strip starts, when three slots are unavailable at
-once.
+readable. The slot table keeps the 29 most recent completed strips, and the
+30th too except in the short window in which the last entry of one strip is
+still being written while a new strip starts, when three slots are unavailable
+at once. A tile of a kept strip is readable only while the ring still holds
+its words (rule 5 below). The ring holds 16 strips of 1024-pixel lines stored
+raw, so the older strips in the table can already be overwritten.
 
 A request names ``req_strip[7:0]`` and ``req_tile[6:0]``. It is rejected when
 any of these holds:
@@ -319,17 +326,24 @@ any of these holds:
 5. the eviction guard fails: ``(W - start) mod 65536 > 16384 - 32``, with
    ``W`` the write pointer at the check.
 
-The guard margin of 32 words covers every word the writer can assign between
-the check and the last bank read of the fetch. A fetch can wait behind the
-fetches of earlier requests, so its first read comes at most
-``1 + 6 * (READ_TILES - 1)`` edges after its check, and the writer assigns at
-most one word per edge. At READ_TILES = 4 that needs 18 words, so 32 leaves 14
-to spare. The Murphi pipeline model confirms this bound at its size. A valid slot is never older than 32 strips of
-at most 1024 words, so the 16-bit distance is never ambiguous. The Murphi model
-of the protocol (model/murphi) checks that no word is overwritten before it is
-read, that no answer comes from another strip, that responses leave in order
-and that nothing deadlocks. Its size and what it leaves out are in
-model/murphi/README.rst.
+The guard margin of 32 words covers every word that the writer can write into
+the banks between the check and the bank read of the tile's first word. Each
+later word is read one edge later and lies one word further from the writer,
+so the first word binds. Its bank samples the address two edges after the
+check (edge 5 of the read pipeline under Readout) when the fetch engine is
+free. A fetch can wait behind the fetches of at most READ_TILES - 1 earlier
+requests, each of at most eight words and checked at least two edges after the
+one before, so that bank read comes at most ``2 + 6 * (READ_TILES - 1)`` edges
+after the check. The writer assigns at most one word per edge, from the check
+edge on, and a word reaches its bank two edges after it is assigned at the
+earliest. At most ``6 * (READ_TILES - 1)`` words can therefore be written
+before that read. At READ_TILES = 4 that is 18 words, so 32 leaves 14 to
+spare. The Murphi pipeline model confirms this bound at its size. A valid slot
+is never older than 32 strips of at most 1024 words, so the 16-bit distance is
+never ambiguous. The Murphi model of the protocol (model/murphi) checks that
+no word is overwritten before it is read, that no answer comes from another
+strip, that responses leave in order and that nothing deadlocks. Its size and
+what it leaves out are in model/murphi/README.rst.
 
 Readout
 -------
@@ -390,8 +404,9 @@ Bits     Field
 16       data
 ======== ===========================================
 
-The node repeats every bit on ring_sdo one ring_clk cycle after it was
-sampled, so frames pass through any further nodes in the chain. In a read
+The node drives every bit on ring_sdo from the rising edge at which it samples
+it on ring_sdi, so the next node takes it one edge later and frames pass
+through any further nodes in the chain. In a read
 frame, the node puts the register's value into the data field in place of the
 bits received. A write frame is repeated unchanged and writes the register
 after its last bit. A new frame may start in the cycle after the last data bit.
@@ -426,7 +441,8 @@ running. Starting BIST erases every macro, so the core first drains:
    cycle follows.
 6. Every slot is marked unavailable, the ring pointer, the strip number and
    the frame's first strip number return to 0, the strip writer waits for the next frame start, and req_ready rises
-   again. STATUS.bist_done is set and BIST_FAIL holds one bit per macro.
+   again. STATUS.bist_done is set, BIST_FAIL holds one bit per macro and
+   STRIPS reads 0 in both fields.
 
 The march is March C- with solid backgrounds: up w0; up r0 w1; up r1 w0;
 down r0 w1; down r1 w0; up r0. It takes 10 accesses per word, about 225,000
