@@ -96,8 +96,10 @@ ring_clk    in    up to 10 MHz     From the host, with no relation to clk.
                   (100 ns)
 req_clk     out   clk / 2          Forwarded to the host, which launches
                   (23.5 or 20 ns)  req_valid, req_strip and req_tile from its
-                                   rising edge and samples req_ready there. Low
-                                   while rst_n is asserted, running in test mode.
+                                   rising edge and samples req_ready there. Stops
+                                   low within three clk cycles of rst_n falling
+                                   and stays low while it is asserted. Runs in
+                                   test mode.
 pix_clk     out   clk              Forwarded to the host, which samples pix_valid,
                   (11.75 or 10 ns) pix_error and pix_data on its rising edge.
                                    Held low in test mode.
@@ -112,7 +114,12 @@ runs clk at up to 85.1 MHz, and a part of the 100 MHz grade at up to
 both grades, so the board and the host need no change between them. Both
 grades are signed off on the same GDS, each against its own limits (see
 the README), so a part of the 100 MHz grade may run clk at any frequency up
-to 100 MHz.
+to 100 MHz. The lowest clk is set by the other clocks. It must be at least the
+frequency of sen_pclk, because the sensor writes up to one FIFO entry per
+sen_pclk cycle and the strip writer takes one per clk cycle. It must also be
+above half the frequency of ring_clk, because the status snapshot needs up to
+three clk cycles to return and must do so within the six ring_clk cycles
+between the start bit and the first data bit of a ring frame.
 
 Route req_clk and pix_clk as clocks, matched to their data within the budgets
 below. Launch the request inputs from the received req_clk rather than from
@@ -362,8 +369,8 @@ Memory BIST on a tester
 BIST runs in functional mode and is controlled through the register ring. A
 ring frame is 24 bits, sent most significant bit first: a start bit (1), the
 write bit, a 6-bit address and 16 bits of data. The chip returns every frame
-on ring_sdo one ring_clk cycle after it entered, with the same header, and a
-read returns the register in the data field. Keep ring_sdi low between
+on ring_sdo, each bit driven from the ring_clk edge that samples it on
+ring_sdi, with the same header, and a read returns the register in the data field. Keep ring_sdi low between
 frames. These are the frames that a BIST run needs:
 
 ============================= ============ ==============================
