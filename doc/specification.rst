@@ -42,8 +42,8 @@ Module                Clock                   Function
 tbuf_sensor_port      sen_pclk                Pad registers and entry coding into the pixel FIFO
 tbuf_pixel_fifo       sen_pclk to clk         16-entry asynchronous FIFO, overflow count
 tbuf_strip_writer     clk                     Line packing, strip buffer handover, strip numbers
-tbuf_tile_former      clk                     Tile-order read of a full strip buffer
-tbuf_compressor       clk                     GAP prediction, residual map, bit planes
+tbuf_tile_former      clk                     Tile-order read of a full strip buffer, a row a cycle
+tbuf_compressor       clk                     GAP prediction of a row a cycle, residual map, bit planes
 tbuf_ring_writer      clk                     Ring write pointer, word queue, directory writes
 tbuf_directory        clk                     Four 1024x32 macros, reader-first arbiter
 tbuf_bank_arbiter     clk                     Reader-first grant per bank
@@ -202,11 +202,22 @@ march is in progress, the writer takes and drops every entry, so these entries
 do not count as overflows.
 
 The tile former reads tiles 0 to tile count - 1 of the full buffer. For tile
-``t`` it reads rows 0 to 7 at address ``row*128 + t``. A row at or beyond the
-number of lines, or a word at or beyond that row's word count, reads as zero.
-It passes one pixel per cycle to the compressor, in raster order inside the
-tile (pixel ``p = 8*row + col``). When the last tile has been read, the buffer
+``t`` it reads rows 0 to 7 at address ``row*128 + t``, one row per cycle. A row
+at or beyond the number of lines, or a word at or beyond that row's word
+count, is not read and passes as zero. Each row goes to the compressor as
+eight pixels (column ``i`` in bits ``8i+7:8i``), so a tile takes eight cycles
+whatever the shape of its strip. When the last tile has been read, the buffer
 is free again.
+
+The compressor predicts the eight pixels of a row side by side from the row
+and the two rows above it, and holds the mapped residuals of one tile. A tile
+is copied from there to the output stage once the output stage is empty, and
+leaves as its header and then its words, one per cycle. The tile former
+therefore starts a tile only when no tile is outstanding in the compressor,
+or when one is and the output stage is empty, so that the outstanding tile is
+copied before the new tile's first row arrives. Tiles then follow each other
+at about 12 cycles for a raw tile (header, eight words and the directory
+entry in the ring writer), and fewer for a tile of fewer planes.
 
 Compression format
 ------------------
@@ -509,9 +520,10 @@ writer and cleared by the tile former. The writer passes, per buffer,
 ``strip_info[b]``: number (8), line count (4), line word counts (8 x 8) and
 tile count (8).
 
-Tile former to compressor: ``pixel_valid``, ``pixel_ready``, ``pixel`` (8),
-``pixel_index`` (6), ``tile_last`` (last tile of the strip), ``tile`` (7),
-``strip`` (8) and ``tile_count`` (8).
+Tile former to compressor: ``row_valid``, ``row`` (64), ``row_index`` (3),
+``tile_last`` (last tile of the strip), ``tile`` (7), ``strip`` (8) and
+``tile_count`` (8). Back to the tile former: ``tile_taken``, a pulse when a
+tile is copied to the output stage, and ``output_busy``.
 
 Compressor to ring writer, one header per tile followed by its words:
 ``tile_valid``, ``tile_ready``, ``tile_planes`` (4, k or 9), ``tile_pixel0``

@@ -4,14 +4,15 @@ module tbuf_compressor (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        scan_enable,
-  input  logic        pixel_valid,
-  output logic        pixel_ready,
-  input  logic [7:0]  pixel,
-  input  logic [5:0]  pixel_index,
-  input  logic [6:0]  pixel_tile,
-  input  logic [7:0]  pixel_strip,
-  input  logic [7:0]  pixel_tile_count,
-  input  logic        pixel_tile_last,
+  input  logic        row_valid,
+  input  logic [63:0] row,
+  input  logic [2:0]  row_index,
+  input  logic [6:0]  row_tile,
+  input  logic [7:0]  row_strip,
+  input  logic [7:0]  row_tile_count,
+  input  logic        row_tile_last,
+  output logic        tile_taken,
+  output logic        output_busy,
   output logic        tile_valid,
   input  logic        tile_ready,
   output logic [3:0]  tile_planes,
@@ -26,26 +27,20 @@ module tbuf_compressor (
   output logic        idle
 );
 
-  logic take;
+  // Keep the two rows above the incoming one
+  logic [7:0][7:0] current;
+  logic [7:0][7:0] north_row;
+  logic [7:0][7:0] north_north_row;
 
-  assign take = pixel_valid && pixel_ready;
-
-  // Keep the accepted pixels, newest first
-  logic [16:0][7:0] history;
-  logic             accepted_valid;
-  logic [5:0]       accepted_index;
+  assign current = row;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      history        <= '0;
-      accepted_valid <= 1'b0;
-      accepted_index <= 6'd0;
-    end else begin
-      accepted_valid <= take;
-      if (take) begin
-        history        <= {history[15:0], pixel};
-        accepted_index <= pixel_index;
-      end
+      north_row       <= '0;
+      north_north_row <= '0;
+    end else if (row_valid) begin
+      north_row       <= current;
+      north_north_row <= north_row;
     end
   end
 
@@ -66,15 +61,15 @@ module tbuf_compressor (
       held_count  <= 8'd0;
       held_last   <= 1'b0;
     end else begin
-      if (take && pixel_index == 6'd0) begin
-        first_pixel <= pixel;
+      if (row_valid && row_index == 3'd0) begin
+        first_pixel <= current[0];
       end
-      if (take && pixel_index == 6'd63) begin
+      if (row_valid && row_index == 3'd7) begin
         held_pixel0 <= first_pixel;
-        held_tile   <= pixel_tile;
-        held_strip  <= pixel_strip;
-        held_count  <= pixel_tile_count;
-        held_last   <= pixel_tile_last;
+        held_tile   <= row_tile;
+        held_strip  <= row_strip;
+        held_count  <= row_tile_count;
+        held_last   <= row_tile_last;
       end
     end
   end
@@ -82,65 +77,6 @@ module tbuf_compressor (
   function automatic logic [7:0] distance(input logic [7:0] a, input logic [7:0] b);
     return (a > b) ? a - b : b - a;
   endfunction
-
-  // Substitute the neighbours that fall outside the tile
-  logic [2:0] accepted_row;
-  logic [2:0] accepted_column;
-  logic [7:0] current;
-  logic [7:0] west;
-  logic [7:0] west_west;
-  logic [7:0] north;
-  logic [7:0] north_west;
-  logic [7:0] north_east;
-  logic [7:0] north_north;
-  logic [7:0] north_north_east;
-
-  assign accepted_row    = accepted_index[5:3];
-  assign accepted_column = accepted_index[2:0];
-
-  assign current          = history[0];
-  assign west             = history[1];
-  assign north            = history[8];
-  assign north_west       = history[9];
-  assign west_west        = (accepted_column == 3'd1) ? west : history[2];
-  assign north_east       = (accepted_column == 3'd7) ? north : history[7];
-  assign north_north      = (accepted_row == 3'd1) ? north : history[16];
-  assign north_north_east = (accepted_row == 3'd1 || accepted_column == 3'd7) ? north_east
-                                                                              : history[15];
-
-  logic               measured_valid;
-  logic [5:0]         measured_index;
-  logic [7:0]         measured_current;
-  logic [7:0]         measured_west;
-  logic [7:0]         measured_north;
-  logic [9:0]         measured_horizontal;
-  logic [9:0]         measured_vertical;
-  logic signed [11:0] measured_sum;
-
-  // Sum the gradients dh and dv, and S
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      measured_valid      <= 1'b0;
-      measured_index      <= 6'd0;
-      measured_current    <= 8'd0;
-      measured_west       <= 8'd0;
-      measured_north      <= 8'd0;
-      measured_horizontal <= 10'd0;
-      measured_vertical   <= 10'd0;
-      measured_sum        <= 12'sd0;
-    end else begin
-      measured_valid      <= accepted_valid;
-      measured_index      <= accepted_index;
-      measured_current    <= current;
-      measured_west       <= west;
-      measured_north      <= north;
-      measured_horizontal <= 10'(distance(west, west_west)) + 10'(distance(north, north_west))
-                           + 10'(distance(north, north_east));
-      measured_vertical   <= 10'(distance(west, north_west)) + 10'(distance(north, north_north))
-                           + 10'(distance(north_east, north_north_east));
-      measured_sum        <= 12'(2 * west) + 12'(2 * north) + 12'(north_east) - 12'(north_west);
-    end
-  end
 
   // Predict in the specification's order, clamping the blends
   function automatic logic [7:0] clamped(input logic signed [14:0] value, input int shift);
@@ -155,72 +91,142 @@ module tbuf_compressor (
     end
   endfunction
 
-  logic signed [10:0] difference;
-  logic signed [14:0] sum;
-  logic [7:0]         prediction;
-
-  assign difference = 11'(measured_vertical) - 11'(measured_horizontal);
-  assign sum        = 15'(measured_sum);
-
-  always_comb begin
-    if (measured_index[5:3] == 3'd0) begin
-      prediction = measured_west;
-    end else if (measured_index[2:0] == 3'd0) begin
-      prediction = measured_north;
-    end else if (difference > 11'sd80) begin
-      prediction = measured_west;
-    end else if (difference < -11'sd80) begin
-      prediction = measured_north;
-    end else if (difference > 11'sd32) begin
-      prediction = clamped(sum + 15'(4 * measured_west), 3);
-    end else if (difference > 11'sd8) begin
-      prediction = clamped(3 * sum + 15'(4 * measured_west), 4);
-    end else if (difference < -11'sd32) begin
-      prediction = clamped(sum + 15'(4 * measured_north), 3);
-    end else if (difference < -11'sd8) begin
-      prediction = clamped(3 * sum + 15'(4 * measured_north), 4);
-    end else begin
-      prediction = clamped(sum, 2);
-    end
-  end
-
+  logic       measured_valid;
+  logic [2:0] measured_row;
   logic       predicted_valid;
-  logic [5:0] predicted_index;
-  logic [7:0] predicted_current;
-  logic [7:0] predicted_value;
+  logic [2:0] predicted_row;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      predicted_valid   <= 1'b0;
-      predicted_index   <= 6'd0;
-      predicted_current <= 8'd0;
-      predicted_value   <= 8'd0;
+      measured_valid  <= 1'b0;
+      measured_row    <= 3'd0;
+      predicted_valid <= 1'b0;
+      predicted_row   <= 3'd0;
     end else begin
-      predicted_valid   <= measured_valid;
-      predicted_index   <= measured_index;
-      predicted_current <= measured_current;
-      predicted_value   <= prediction;
+      measured_valid  <= row_valid;
+      measured_row    <= row_index;
+      predicted_valid <= measured_valid;
+      predicted_row   <= measured_row;
     end
   end
 
-  // Map the residual
-  logic signed [8:0] residual;
-  logic [8:0]        mapped;
+  // Predict the eight pixels of a row side by side
+  logic [7:0][7:0] predicted_current;
+  logic [7:0][7:0] predicted_value;
 
-  assign residual = 9'(predicted_current) - 9'(predicted_value);
-  assign mapped   = {residual[7:0], 1'b0} ^ {9{residual[8]}};
+  for (genvar column = 0; column < 8; column++) begin : g_column
+    logic [7:0] west;
+    logic [7:0] west_west;
+    logic [7:0] north;
+    logic [7:0] north_west;
+    logic [7:0] north_east;
+    logic [7:0] north_north;
+    logic [7:0] north_north_east;
 
-  // Write each pixel position through its own clock gate, once per tile
+    // Substitute the neighbours that fall outside the tile
+    assign north            = north_row[column];
+    assign west             = (column == 0) ? north : current[(column + 7) % 8];
+    assign north_west       = (column == 0) ? north : north_row[(column + 7) % 8];
+    assign west_west        = (column <= 1) ? west : current[(column + 6) % 8];
+    assign north_east       = (column == 7) ? north : north_row[(column + 1) % 8];
+    assign north_north      = (row_index == 3'd1) ? north : north_north_row[column];
+    assign north_north_east = (row_index == 3'd1 || column == 7) ? north_east
+                                                                 : north_north_row[(column + 1) % 8];
+
+    logic [7:0]         measured_current;
+    logic [7:0]         measured_west;
+    logic [7:0]         measured_north;
+    logic [9:0]         measured_horizontal;
+    logic [9:0]         measured_vertical;
+    logic signed [11:0] measured_sum;
+
+    // Sum the gradients dh and dv, and S
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        measured_current    <= 8'd0;
+        measured_west       <= 8'd0;
+        measured_north      <= 8'd0;
+        measured_horizontal <= 10'd0;
+        measured_vertical   <= 10'd0;
+        measured_sum        <= 12'sd0;
+      end else begin
+        measured_current    <= current[column];
+        measured_west       <= west;
+        measured_north      <= north;
+        measured_horizontal <= 10'(distance(west, west_west)) + 10'(distance(north, north_west))
+                             + 10'(distance(north, north_east));
+        measured_vertical   <= 10'(distance(west, north_west)) + 10'(distance(north, north_north))
+                             + 10'(distance(north_east, north_north_east));
+        measured_sum        <= 12'(2 * west) + 12'(2 * north) + 12'(north_east) - 12'(north_west);
+      end
+    end
+
+    logic signed [10:0] difference;
+    logic signed [14:0] sum;
+    logic [7:0]         prediction;
+
+    assign difference = 11'(measured_vertical) - 11'(measured_horizontal);
+    assign sum        = 15'(measured_sum);
+
+    // Pixel 0 is not predicted, so column 0 always takes N
+    always_comb begin
+      if (column == 0) begin
+        prediction = measured_north;
+      end else if (measured_row == 3'd0) begin
+        prediction = measured_west;
+      end else if (difference > 11'sd80) begin
+        prediction = measured_west;
+      end else if (difference < -11'sd80) begin
+        prediction = measured_north;
+      end else if (difference > 11'sd32) begin
+        prediction = clamped(sum + 15'(4 * measured_west), 3);
+      end else if (difference > 11'sd8) begin
+        prediction = clamped(3 * sum + 15'(4 * measured_west), 4);
+      end else if (difference < -11'sd32) begin
+        prediction = clamped(sum + 15'(4 * measured_north), 3);
+      end else if (difference < -11'sd8) begin
+        prediction = clamped(3 * sum + 15'(4 * measured_north), 4);
+      end else begin
+        prediction = clamped(sum, 2);
+      end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        predicted_current[column] <= 8'd0;
+        predicted_value[column]   <= 8'd0;
+      end else begin
+        predicted_current[column] <= measured_current;
+        predicted_value[column]   <= prediction;
+      end
+    end
+  end
+
+  // Map the residuals
+  logic [7:0][8:0] mapped;
+  logic [8:0]      row_or;
+
+  always_comb begin
+    row_or = 9'd0;
+    for (int column = 0; column < 8; column++) begin
+      logic signed [8:0] residual;
+      residual       = 9'(predicted_current[column]) - 9'(predicted_value[column]);
+      mapped[column] = {residual[7:0], 1'b0} ^ {9{residual[8]}};
+      if (predicted_row != 3'd0 || column != 0) begin
+        row_or = row_or | mapped[column];
+      end
+    end
+  end
+
+  // Write each row's positions through a clock gate of its own, once per tile
   logic [7:0] mapped_plane [1:63];
   logic [7:0] raw_plane [1:63];
 
-  for (genvar position = 1; position < 64; position++) begin : g_position
-    logic       write_enable;
-    logic       write_clock;
-    logic [7:0] mapped_value;
-    logic [7:0] raw_value;
+  for (genvar row_number = 0; row_number < 8; row_number++) begin : g_row
+    logic write_enable;
+    logic write_clock;
 
-    assign write_enable = predicted_valid && predicted_index == 6'(position);
+    assign write_enable = predicted_valid && predicted_row == 3'(row_number);
 
     tbuf_clock_gate u_gate (
       .clock       (clock),
@@ -229,23 +235,27 @@ module tbuf_compressor (
       .gated_clock (write_clock)
     );
 
-    always_ff @(posedge write_clock or negedge reset_n) begin
-      if (!reset_n) begin
-        mapped_value <= 8'd0;
-        raw_value    <= 8'd0;
-      end else begin
-        mapped_value <= mapped[7:0];
-        raw_value    <= predicted_current;
-      end
-    end
+    for (genvar column = (row_number == 0) ? 1 : 0; column < 8; column++) begin : g_position
+      logic [7:0] mapped_value;
+      logic [7:0] raw_value;
 
-    assign mapped_plane[position] = mapped_value;
-    assign raw_plane[position]    = raw_value;
+      always_ff @(posedge write_clock or negedge reset_n) begin
+        if (!reset_n) begin
+          mapped_value <= 8'd0;
+          raw_value    <= 8'd0;
+        end else begin
+          mapped_value <= mapped[column][7:0];
+          raw_value    <= predicted_current[column];
+        end
+      end
+
+      assign mapped_plane[8 * row_number + column] = mapped_value;
+      assign raw_plane[8 * row_number + column]    = raw_value;
+    end
   end
 
   logic [8:0] mapped_or;
   logic       complete;
-  logic       pending;
   logic       copy;
   logic       busy;
 
@@ -253,10 +263,10 @@ module tbuf_compressor (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       mapped_or <= 9'd0;
-    end else if (predicted_valid && predicted_index == 6'd1) begin
-      mapped_or <= mapped;
-    end else if (predicted_valid && predicted_index != 6'd0) begin
-      mapped_or <= mapped_or | mapped;
+    end else if (predicted_valid && predicted_row == 3'd0) begin
+      mapped_or <= row_or;
+    end else if (predicted_valid) begin
+      mapped_or <= mapped_or | row_or;
     end
   end
 
@@ -275,18 +285,18 @@ module tbuf_compressor (
   // Hand a complete tile to the output buffer once that is free
   logic tile_valid_next;
   logic word_valid_next;
-  logic busy_next;
-  logic pending_next;
   logic word_take;
 
-  assign busy      = tile_valid || word_valid;
-  assign copy      = complete && !busy;
-  assign word_take = word_valid && word_ready;
+  assign busy        = tile_valid || word_valid;
+  assign copy        = complete && !busy;
+  assign word_take   = word_valid && word_ready;
+  assign tile_taken  = copy;
+  assign output_busy = busy;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       complete <= 1'b0;
-    end else if (predicted_valid && predicted_index == 6'd63) begin
+    end else if (predicted_valid && predicted_row == 3'd7) begin
       complete <= 1'b1;
     end else if (copy) begin
       complete <= 1'b0;
@@ -342,8 +352,6 @@ module tbuf_compressor (
     end
   end
 
-  assign busy_next = tile_valid_next || word_valid_next;
-
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       tile_valid  <= 1'b0;
@@ -372,20 +380,6 @@ module tbuf_compressor (
     end
   end
 
-  // Stop taking pixels only while a finished tile waits for the output buffer
-  assign pending_next = (take && pixel_index == 6'd63) || (pending && !copy);
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      pending     <= 1'b0;
-      pixel_ready <= 1'b0;
-    end else begin
-      pending     <= pending_next;
-      pixel_ready <= !(pending_next && busy_next);
-    end
-  end
-
-  assign idle = !(accepted_valid || measured_valid || predicted_valid || pending || complete
-                  || busy);
+  assign idle = !(row_valid || measured_valid || predicted_valid || complete || busy);
 
 endmodule

@@ -211,15 +211,16 @@ module tbuf_core #(
   end
 
   // Tile former and compressor
-  logic       pixel_valid;
-  logic       pixel_ready;
-  logic [7:0] pixel;
-  logic [5:0] pixel_index;
-  logic [6:0] pixel_tile;
-  logic [7:0] pixel_strip;
-  logic [7:0] pixel_tile_count;
-  logic       pixel_tile_last;
-  logic       tile_former_idle;
+  logic        row_valid;
+  logic [63:0] row;
+  logic [2:0]  row_index;
+  logic [6:0]  row_tile;
+  logic [7:0]  row_strip;
+  logic [7:0]  row_tile_count;
+  logic        row_tile_last;
+  logic        tile_taken;
+  logic        output_busy;
+  logic        tile_former_idle;
 
   tbuf_tile_former u_tile_former (
     .clock            (clk),
@@ -234,14 +235,15 @@ module tbuf_core #(
     .buffer_select    (buffer_read_select),
     .buffer_address   (buffer_read_address),
     .buffer_data      (buffer_read_data),
-    .pixel_valid      (pixel_valid),
-    .pixel_ready      (pixel_ready),
-    .pixel            (pixel),
-    .pixel_index      (pixel_index),
-    .tile             (pixel_tile),
-    .strip            (pixel_strip),
-    .tile_count       (pixel_tile_count),
-    .tile_last        (pixel_tile_last),
+    .row_valid        (row_valid),
+    .row              (row),
+    .row_index        (row_index),
+    .tile             (row_tile),
+    .strip            (row_strip),
+    .tile_count       (row_tile_count),
+    .tile_last        (row_tile_last),
+    .tile_taken       (tile_taken),
+    .output_busy      (output_busy),
     .idle             (tile_former_idle)
   );
 
@@ -262,14 +264,15 @@ module tbuf_core #(
     .clock        (clk),
     .reset_n      (core_reset_n),
     .scan_enable  (scan_en),
-    .pixel_valid  (pixel_valid),
-    .pixel_ready  (pixel_ready),
-    .pixel        (pixel),
-    .pixel_index  (pixel_index),
-    .pixel_tile   (pixel_tile),
-    .pixel_strip  (pixel_strip),
-    .pixel_tile_count (pixel_tile_count),
-    .pixel_tile_last  (pixel_tile_last),
+    .row_valid      (row_valid),
+    .row            (row),
+    .row_index      (row_index),
+    .row_tile       (row_tile),
+    .row_strip      (row_strip),
+    .row_tile_count (row_tile_count),
+    .row_tile_last  (row_tile_last),
+    .tile_taken     (tile_taken),
+    .output_busy    (output_busy),
     .tile_valid   (tile_valid),
     .tile_ready   (tile_ready),
     .tile_planes  (tile_planes),

@@ -13,14 +13,15 @@ module tbuf_tile_former (
   output logic             buffer_select,
   output logic [9:0]       buffer_address,
   input  logic [1:0][63:0] buffer_data,
-  output logic             pixel_valid,
-  input  logic             pixel_ready,
-  output logic [7:0]       pixel,
-  output logic [5:0]       pixel_index,
+  output logic             row_valid,
+  output logic [63:0]      row,
+  output logic [2:0]       row_index,
   output logic [6:0]       tile,
   output logic [7:0]       strip,
   output logic [7:0]       tile_count,
   output logic             tile_last,
+  input  logic             tile_taken,
+  input  logic             output_busy,
   output logic             idle
 );
 
@@ -65,16 +66,22 @@ module tbuf_tile_former (
     end
   end
 
-  // Issue one row read at a time, at most one row ahead of the output
+  // Start a tile only when the compressor will have room for its rows. With
+  // one tile outstanding and the output stage empty, that tile is handed on
+  // as soon as it is complete, before the new tile's first row arrives.
+  logic [1:0] outstanding;
+  logic       start_allowed;
+
+  assign start_allowed = outstanding == 2'd0 || (outstanding == 2'd1 && !output_busy);
+
+  // Issue one row read per cycle, the eight rows of a tile back to back
   row_t address_row;
   row_t access_row;
   row_t capture_row;
-  logic next_valid;
   logic skip;
   logic [7:0] row_words;
 
-  assign issue     = issuing && !address_row.valid && !access_row.valid
-                  && !capture_row.valid && !next_valid;
+  assign issue     = issuing && (issue_row != 3'd0 || start_allowed);
   assign issue_end = issue_row == 3'd7 && 8'(issue_tile) + 8'd1 == strip_tiles[current];
   assign row_words = strip_line_words[current][8 * issue_row +: 8];
   assign skip      = 4'(issue_row) >= strip_lines[current] || 8'(issue_tile) >= row_words;
@@ -85,6 +92,7 @@ module tbuf_tile_former (
       current        <= 1'b0;
       handled        <= 1'b1;
       waiting        <= 2'b00;
+      outstanding    <= 2'd0;
       issue_tile     <= 7'd0;
       issue_row      <= 3'd0;
       address_row    <= '0;
@@ -108,6 +116,9 @@ module tbuf_tile_former (
           issuing <= 1'b0;
         end
       end
+
+      // Count the tiles started and not yet taken by the compressor
+      outstanding <= outstanding + 2'(issue && issue_row == 3'd0) - 2'(tile_taken);
 
       // Skip the read of a row that is missing or short
       address_row <= '{valid: issue, zero: skip, buffer: current, tile: issue_tile,
@@ -145,78 +156,30 @@ module tbuf_tile_former (
     end
   end
 
-  // Hold the next row until the pixel output takes it
-  logic [6:0]  next_tile;
-  logic [2:0]  next_index;
-  logic        next_last;
-  logic [63:0] next_data;
-  logic [7:0]  next_number;
-  logic [7:0]  next_tiles;
-  logic        take;
-  logic        load;
-  logic [3:0]  remaining;
-
-  assign take = pixel_valid && pixel_ready;
-  assign load = next_valid && (remaining == 4'd0 || (remaining == 4'd1 && take));
-
+  // Hand each row to the compressor, zero where it is missing
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      next_valid  <= 1'b0;
-      next_tile   <= 7'd0;
-      next_index  <= 3'd0;
-      next_last   <= 1'b0;
-      next_data   <= 64'd0;
-      next_number <= 8'd0;
-      next_tiles  <= 8'd0;
-    end else if (capture_row.valid) begin
-      next_valid  <= 1'b1;
-      next_tile   <= capture_row.tile;
-      next_index  <= capture_row.row;
-      next_last   <= capture_row.last;
-      next_data   <= capture_row.zero ? 64'd0 : captured[capture_row.buffer];
-      next_number <= held_number[capture_row.buffer];
-      next_tiles  <= held_tiles[capture_row.buffer];
-    end else if (load) begin
-      next_valid <= 1'b0;
-    end
-  end
-
-  // Shift the pixel output down one pixel as each is taken
-  logic [63:0] row_data;
-  logic [2:0]  column;
-  logic [2:0]  tile_row;
-
-  assign pixel       = row_data[7:0];
-  assign pixel_valid = remaining != 4'd0;
-  assign pixel_index = {tile_row, column};
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      remaining  <= 4'd0;
-      column     <= 3'd0;
-      tile_row   <= 3'd0;
+      row_valid  <= 1'b0;
+      row        <= 64'd0;
+      row_index  <= 3'd0;
       tile       <= 7'd0;
       strip      <= 8'd0;
       tile_count <= 8'd0;
       tile_last  <= 1'b0;
-      row_data   <= 64'd0;
-    end else if (load) begin
-      remaining  <= 4'd8;
-      column     <= 3'd0;
-      tile_row   <= next_index;
-      tile       <= next_tile;
-      strip      <= next_number;
-      tile_count <= next_tiles;
-      tile_last  <= next_last;
-      row_data   <= next_data;
-    end else if (take) begin
-      remaining <= remaining - 4'd1;
-      column    <= column + 3'd1;
-      row_data  <= {8'd0, row_data[63:8]};
+    end else begin
+      row_valid <= capture_row.valid;
+      if (capture_row.valid) begin
+        row        <= capture_row.zero ? 64'd0 : captured[capture_row.buffer];
+        row_index  <= capture_row.row;
+        tile       <= capture_row.tile;
+        strip      <= held_number[capture_row.buffer];
+        tile_count <= held_tiles[capture_row.buffer];
+        tile_last  <= capture_row.last;
+      end
     end
   end
 
   assign idle = !issuing && !address_row.valid && !access_row.valid && !capture_row.valid
-             && !next_valid && remaining == 4'd0 && strip_release == 2'b00;
+             && !row_valid && strip_release == 2'b00;
 
 endmodule

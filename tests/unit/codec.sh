@@ -49,7 +49,7 @@ done
 compile() {
   local name=$1
   echo "build $name"
-  verilator --binary --timing --assert -j "$(nproc)" -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
     -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module "$name" --Mdir "$build/$name" -o sim \
     "$here/$name.sv" "${unit_files[@]}" "${kit_files[@]}" > "$build/$name.build.log" 2>&1
   record $? "build $name"
@@ -88,22 +88,31 @@ run tbuf_decompressor_tb +tiles=$random +gap=0 +seed=3
 run tbuf_decompressor_tb +tiles=$random +gap=1 +errors=10 +seed=4
 run tbuf_decompressor_tb +tiles=$random +gap=0 +early=1 +seed=6
 
-# Input 1 leaves gaps; output 1 and 2 hold the ring writer's side back
+# Input 1 leaves gaps between tiles; output 1 and 2 hold the ring writer's
+# side back; delay is the cycles from a start decision to its first row
 run tbuf_compressor_tb +tiles=$cases +input=0 +output=0
 run tbuf_compressor_tb +tiles=$cases +input=1 +output=2 +seed=2
 run tbuf_compressor_tb +tiles=$random +input=0 +output=0
 run tbuf_compressor_tb +tiles=$random +input=1 +output=1 +seed=3
 run tbuf_compressor_tb +tiles=$random +input=0 +output=2 +seed=4
+run tbuf_compressor_tb +tiles=$random +input=0 +output=0 +delay=1 +seed=5
+run tbuf_compressor_tb +tiles=$random +input=1 +output=2 +delay=8 +seed=6
 
-# Fill 1 delays strips, 2 restarts the writer at buffer 0, 3 fills both at once
-run tbuf_tile_former_tb +vectors=$vectors +fill=0 +ready=0
-run tbuf_tile_former_tb +vectors=$vectors +fill=1 +ready=1 +seed=2
-run tbuf_tile_former_tb +vectors=$vectors +fill=2 +ready=1 +seed=3
-run tbuf_tile_former_tb +vectors=$vectors +fill=3 +ready=0
+# Fill 1 delays strips, 2 restarts the writer at buffer 0, 3 fills both at
+# once; output 0 never fills the output stage, 1 empties it as the ring
+# writer would at full rate and 2 holds it for random stretches
+run tbuf_tile_former_tb +vectors=$vectors +fill=0 +output=0
+run tbuf_tile_former_tb +vectors=$vectors +fill=0 +output=1
+run tbuf_tile_former_tb +vectors=$vectors +fill=1 +output=2 +seed=2
+run tbuf_tile_former_tb +vectors=$vectors +fill=2 +output=2 +seed=3
+run tbuf_tile_former_tb +vectors=$vectors +fill=3 +output=0
+run tbuf_tile_former_tb +vectors=$vectors +fill=2 +output=1 +seed=4
 
-# Run the three units as a chain, with the ring writer's side held back in 1
+# Run the three units as a chain, with the ring writer's side held back in
+# 1 and for long stretches in 2
 run tbuf_codec_tb +vectors=$vectors +stall=0
 run tbuf_codec_tb +vectors=$vectors +stall=1 +seed=2
+run tbuf_codec_tb +vectors=$vectors +stall=2 +seed=3
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -24,15 +24,16 @@ module tbuf_codec_tb;
   logic [1:0][63:0] buffer_data;
 
   // Tile former to compressor
-  logic       pixel_valid;
-  logic       pixel_ready;
-  logic [7:0] pixel;
-  logic [5:0] pixel_index;
-  logic [6:0] pixel_tile;
-  logic [7:0] pixel_strip;
-  logic [7:0] pixel_tile_count;
-  logic       pixel_tile_last;
-  logic       former_idle;
+  logic        row_valid;
+  logic [63:0] row;
+  logic [2:0]  row_index;
+  logic [6:0]  row_tile;
+  logic [7:0]  row_strip;
+  logic [7:0]  row_tile_count;
+  logic        row_tile_last;
+  logic        tile_taken;
+  logic        output_busy;
+  logic        former_idle;
 
   // Compressor to the ring
   logic        tile_valid;
@@ -73,41 +74,43 @@ module tbuf_codec_tb;
     .buffer_select    (buffer_select),
     .buffer_address   (buffer_address),
     .buffer_data      (buffer_data),
-    .pixel_valid      (pixel_valid),
-    .pixel_ready      (pixel_ready),
-    .pixel            (pixel),
-    .pixel_index      (pixel_index),
-    .tile             (pixel_tile),
-    .strip            (pixel_strip),
-    .tile_count       (pixel_tile_count),
-    .tile_last        (pixel_tile_last),
+    .row_valid        (row_valid),
+    .row              (row),
+    .row_index        (row_index),
+    .tile             (row_tile),
+    .strip            (row_strip),
+    .tile_count       (row_tile_count),
+    .tile_last        (row_tile_last),
+    .tile_taken       (tile_taken),
+    .output_busy      (output_busy),
     .idle             (former_idle)
   );
 
   tbuf_compressor u_compressor (
-    .clock            (clock),
-    .reset_n          (reset_n),
-    .scan_enable      (1'b0),
-    .pixel_valid      (pixel_valid),
-    .pixel_ready      (pixel_ready),
-    .pixel            (pixel),
-    .pixel_index      (pixel_index),
-    .pixel_tile       (pixel_tile),
-    .pixel_strip      (pixel_strip),
-    .pixel_tile_count (pixel_tile_count),
-    .pixel_tile_last  (pixel_tile_last),
-    .tile_valid       (tile_valid),
-    .tile_ready       (tile_ready),
-    .tile_planes      (tile_planes),
-    .tile_pixel0      (tile_pixel0),
-    .tile_index       (tile_index),
-    .tile_strip       (tile_strip),
-    .tile_count       (tile_count),
-    .tile_last        (tile_last),
-    .word_valid       (word_valid),
-    .word_ready       (word_ready),
-    .word             (word),
-    .idle             (compressor_idle)
+    .clock          (clock),
+    .reset_n        (reset_n),
+    .scan_enable    (1'b0),
+    .row_valid      (row_valid),
+    .row            (row),
+    .row_index      (row_index),
+    .row_tile       (row_tile),
+    .row_strip      (row_strip),
+    .row_tile_count (row_tile_count),
+    .row_tile_last  (row_tile_last),
+    .tile_taken     (tile_taken),
+    .output_busy    (output_busy),
+    .tile_valid     (tile_valid),
+    .tile_ready     (tile_ready),
+    .tile_planes    (tile_planes),
+    .tile_pixel0    (tile_pixel0),
+    .tile_index     (tile_index),
+    .tile_strip     (tile_strip),
+    .tile_count     (tile_count),
+    .tile_last      (tile_last),
+    .word_valid     (word_valid),
+    .word_ready     (word_ready),
+    .word           (word),
+    .idle           (compressor_idle)
   );
 
   tbuf_decompressor u_decompressor (
@@ -163,7 +166,17 @@ module tbuf_codec_tb;
   int     head = 0;
   int     beat_tile = 0;
   int     beat_index = 0;
-  int     input_stalls = 0;
+  int     chain_row = 0;
+  int     arrived = 0;
+  int     taken = 0;
+  int     started_strips = 0;
+  int     done_strips = 0;
+  longint strip_start [MAX_STRIPS];
+  longint first_row_edge = -1;
+  longint last_write_edge = 0;
+  longint worst_excess = -1000000;
+  int     worst_tiles = 0;
+  longint worst_cycles = 0;
   int     failures = 0;
   int     checks = 0;
   longint edge_number = 0;
@@ -206,6 +219,69 @@ module tbuf_codec_tb;
     end
   end
 
+  // Watch the rows: back to back inside a tile, and never a tile started
+  // while another waits for a busy output stage
+  always @(posedge clock) begin
+    if (reset_n) begin
+      int outstanding;
+      outstanding = arrived + int'(row_valid && row_index == 3'd0) - taken;
+      checks++;
+      if (outstanding > 2 || (outstanding == 2 && output_busy)) begin
+        fail($sformatf("%0d tiles outstanding with output_busy %0d", outstanding,
+                       output_busy));
+      end
+      if (chain_row != 0 || row_valid) begin
+        checks++;
+        if (!row_valid) begin
+          fail($sformatf("no row %0d in the cycle after row %0d", chain_row, chain_row - 1));
+        end else if (row_index !== 3'(chain_row)) begin
+          fail($sformatf("row %0d where row %0d was due", row_index, chain_row));
+        end
+      end
+      if (row_valid) begin
+        chain_row <= (chain_row + 1) % 8;
+        if (row_index == 3'd0) begin
+          arrived <= arrived + 1;
+        end
+        if (row_index == 3'd0 && row_tile == 7'd0) begin
+          strip_start[started_strips] <= edge_number;
+          started_strips <= started_strips + 1;
+          if (first_row_edge < 0) begin
+            first_row_edge <= edge_number;
+          end
+        end
+      end
+      if (tile_taken) begin
+        taken <= taken + 1;
+      end
+    end
+  end
+
+  // Time a strip from its first row until its last tile is written
+  localparam int STRIP_SLACK = 16;
+
+  task automatic time_strip(input int tile);
+    longint cycles;
+    int     count;
+    count  = int'(expected_tiles[tile][519:512]);
+    cycles = edge_number + 1 - strip_start[done_strips];
+    last_write_edge = edge_number + 1;
+    if (cycles - 12 * count > worst_excess) begin
+      worst_excess = cycles - 12 * count;
+      worst_tiles  = count;
+      worst_cycles = cycles;
+    end
+    $display("codec chain: strip %0d of %0d, %0d tiles in %0d cycles", done_strips + 1, strips,
+             count, cycles);
+    if (stall_mode == 0) begin
+      checks++;
+      if (cycles > 12 * count + STRIP_SLACK) begin
+        fail($sformatf("strip %0d: %0d tiles took %0d cycles", done_strips, count, cycles));
+      end
+    end
+    done_strips++;
+  endtask
+
   // Play the ring writer and check each tile against the model
   logic sink_tile_ready = 1'b0;
   logic sink_word_ready = 1'b0;
@@ -215,11 +291,21 @@ module tbuf_codec_tb;
 
   always @(posedge clock) begin
     if (reset_n) begin
-      sink_tile_ready <= stall_mode == 0 || $urandom_range(3) != 0;
-      sink_word_ready <= stall_mode == 0 || $urandom_range(3) != 0;
-      if (pixel_valid && !pixel_ready) begin
-        input_stalls++;
-      end
+      case (stall_mode)
+        0: begin
+          sink_tile_ready <= 1'b1;
+          sink_word_ready <= 1'b1;
+        end
+        1: begin
+          sink_tile_ready <= $urandom_range(3) != 0;
+          sink_word_ready <= $urandom_range(3) != 0;
+        end
+        default: begin
+          // Hold the ring writer's side back for long stretches
+          sink_tile_ready <= $urandom_range(99) < 3;
+          sink_word_ready <= $urandom_range(99) < 10;
+        end
+      endcase
       if (tile_valid && tile_ready) begin
         logic [523:0] expected;
         logic [535:0] tile_record;
@@ -241,6 +327,9 @@ module tbuf_codec_tb;
         if (count == 0) begin
           stored_done[write_tile] <= 1'b1;
           write_tile <= write_tile + 1;
+          if (tile_record[520]) begin
+            time_strip(write_tile);
+          end
         end else begin
           header_taken <= 1'b1;
           write_word   <= 0;
@@ -259,6 +348,9 @@ module tbuf_codec_tb;
           stored_done[write_tile] <= 1'b1;
           header_taken <= 1'b0;
           write_tile   <= write_tile + 1;
+          if (expected_tiles[write_tile][520]) begin
+            time_strip(write_tile);
+          end
         end else begin
           write_word <= write_word + 1;
         end
@@ -334,24 +426,23 @@ module tbuf_codec_tb;
     repeat (3) @(posedge clock);
     @(negedge clock);
     reset_n = 1'b1;
-    while (beat_tile < tiles && edge_number < 64 * longint'(tiles) * 4 + 1000) begin
+    while (beat_tile < tiles && edge_number < 400 * longint'(tiles) + 1000) begin
       @(posedge clock);
     end
     repeat (20) @(posedge clock);
 
     checks++;
-    if (beat_tile != tiles || write_tile != tiles) begin
-      fail($sformatf("%0d tiles written and %0d rebuilt of %0d", write_tile, beat_tile, tiles));
+    if (beat_tile != tiles || write_tile != tiles || taken != tiles || done_strips != strips) begin
+      fail($sformatf("%0d tiles taken, %0d written and %0d rebuilt of %0d, %0d of %0d strips",
+                     taken, write_tile, beat_tile, tiles, done_strips, strips));
     end
     checks++;
     if (!former_idle || !compressor_idle || !decompressor_idle) begin
       fail("not idle at the end");
     end
     if (stall_mode == 0) begin
-      checks++;
-      if (input_stalls != 0) begin
-        fail($sformatf("the compressor held the tile former for %0d cycles", input_stalls));
-      end
+      $display("codec chain: %0d tiles in %0d cycles, worst strip %0d tiles in %0d cycles",
+               tiles, last_write_edge - first_row_edge, worst_tiles, worst_cycles);
     end
     $display("codec chain: %0d passed, %0d failed", checks - failures, failures);
     $finish;

@@ -22,14 +22,15 @@ module tbuf_tile_former_tb;
   logic             buffer_select;
   logic [9:0]       buffer_address;
   logic [1:0][63:0] buffer_data;
-  logic             pixel_valid;
-  logic             pixel_ready;
-  logic [7:0]       pixel;
-  logic [5:0]       pixel_index;
+  logic             row_valid;
+  logic [63:0]      row;
+  logic [2:0]       row_index;
   logic [6:0]       tile;
   logic [7:0]       strip;
   logic [7:0]       tile_count;
   logic             tile_last;
+  logic             tile_taken;
+  logic             output_busy;
   logic             idle;
 
   tbuf_tile_former dut (
@@ -45,14 +46,15 @@ module tbuf_tile_former_tb;
     .buffer_select    (buffer_select),
     .buffer_address   (buffer_address),
     .buffer_data      (buffer_data),
-    .pixel_valid      (pixel_valid),
-    .pixel_ready      (pixel_ready),
-    .pixel            (pixel),
-    .pixel_index      (pixel_index),
+    .row_valid        (row_valid),
+    .row              (row),
+    .row_index        (row_index),
     .tile             (tile),
     .strip            (strip),
     .tile_count       (tile_count),
     .tile_last        (tile_last),
+    .tile_taken       (tile_taken),
+    .output_busy      (output_busy),
     .idle             (idle)
   );
 
@@ -60,6 +62,7 @@ module tbuf_tile_former_tb;
   logic [83:0]  strip_info [MAX_STRIPS];
   logic [63:0]  strip_words [MAX_STRIPS * 1024];
   logic [535:0] expected_tiles [MAX_TILES];
+  logic [523:0] expected_words [MAX_TILES];
   logic [15:0]  counts [2];
   int           strips;
   int           tiles;
@@ -85,16 +88,24 @@ module tbuf_tile_former_tb;
   int     fill_delay = 0;
   logic   restarted = 1'b0;
   int     check_tile = 0;
-  int     check_pixel = 0;
+  int     check_row = 0;
   int     releases [2] = '{0, 0};
   int     failures = 0;
   int     checks = 0;
-  int     gaps = 0;
-  longint first_pixel_edge = -1;
-  longint last_pixel_edge = -1;
+  int     strip_gaps = 0;
+  int     boundary_gaps = 0;
+  int     started_strips = 0;
+  int     done_strips = 0;
+  longint strip_start [MAX_STRIPS];
+  longint first_row_edge = -1;
+  longint last_row_edge = -1;
+  longint last_empty_edge = 0;
+  longint worst_excess = -1000000;
+  int     worst_tiles = 0;
+  longint worst_cycles = 0;
   longint edge_number = 0;
   int     fill_mode;
-  int     ready_mode;
+  int     output_mode;
   int     seed;
 
   // Fail with a message
@@ -170,55 +181,190 @@ module tbuf_tile_former_tb;
     end
   end
 
-  // Check every read and every pixel
+  // Play the compressor. A row reaches the tile store two cycles after it
+  // arrives, and the store holds one tile until the output stage is empty.
+  logic       pipe_valid [2] = '{1'b0, 1'b0};
+  logic [2:0] pipe_row [2];
+  int         pipe_tile [2];
+  logic       held_complete = 1'b0;
+  int         held_tile = 0;
+  logic       model_busy = 1'b0;
+  int         busy_left = 0;
+  int         arrived = 0;
+  int         taken = 0;
+
+  assign tile_taken  = held_complete && !model_busy;
+  assign output_busy = model_busy;
+
+  // Return the cycles the output stage stays busy with a tile
+  function automatic int busy_cycles(input int index);
+    int planes;
+    int words;
+    planes = int'(expected_words[index][523:520]);
+    words  = (planes == 9) ? 8 : planes;
+    case (output_mode)
+      0: return 0;
+      1: return 1 + words;
+      default: begin
+        // Hold the ring writer's side back, now and then for long stretches
+        int cycles;
+        cycles = 1 + words;
+        for (int beat = 0; beat <= words; beat++) begin
+          cycles += ($urandom_range(7) == 0) ? $urandom_range(40) : $urandom_range(2);
+        end
+        return cycles;
+      end
+    endcase
+  endfunction
+
+  // Time a strip from its first row until its last tile has left the
+  // output stage, which may take 12 cycles a tile for raw tiles
+  localparam int STRIP_SLACK = 16;
+
+  task automatic time_strip(input int index, input longint empty_edge);
+    int     strip_tiles_done;
+    longint cycles;
+    strip_tiles_done = int'(expected_tiles[index][519:512]);
+    cycles = empty_edge - strip_start[done_strips];
+    if (cycles - 12 * strip_tiles_done > worst_excess) begin
+      worst_excess = cycles - 12 * strip_tiles_done;
+      worst_tiles  = strip_tiles_done;
+      worst_cycles = cycles;
+    end
+    $display("tile former: strip %0d of %0d, %0d tiles in %0d cycles", done_strips + 1, strips,
+             strip_tiles_done, cycles);
+    if (output_mode == 1) begin
+      checks++;
+      if (cycles > 12 * strip_tiles_done + STRIP_SLACK) begin
+        fail($sformatf("strip %0d: %0d tiles took %0d cycles", done_strips, strip_tiles_done,
+                       cycles));
+      end
+    end
+    done_strips++;
+  endtask
+
+  // Check the start rule and move tiles through the model
   always @(posedge clock) begin
     if (reset_n) begin
-      pixel_ready <= (ready_mode == 0) ? 1'b1 : ($urandom_range(9) < 8);
+      int outstanding;
 
+      // Count the tiles whose first row has arrived and that are not taken
+      outstanding = arrived + int'(row_valid && row_index == 3'd0) - taken;
+      checks++;
+      if (outstanding > 2 || (outstanding == 2 && output_busy)) begin
+        fail($sformatf("%0d tiles outstanding with output_busy %0d", outstanding,
+                       output_busy));
+      end
+      if (row_valid && row_index == 3'd0) begin
+        arrived <= arrived + 1;
+      end
+
+      // Move rows towards the tile store
+      pipe_valid[0] <= row_valid;
+      pipe_row[0]   <= row_index;
+      pipe_tile[0]  <= check_tile;
+      pipe_valid[1] <= pipe_valid[0];
+      pipe_row[1]   <= pipe_row[0];
+      pipe_tile[1]  <= pipe_tile[0];
+
+      // Take a complete tile into the output stage
+      if (tile_taken) begin
+        int cycles;
+        cycles = busy_cycles(held_tile);
+        taken           <= taken + 1;
+        held_complete   <= 1'b0;
+        model_busy      <= cycles > 0;
+        busy_left       <= cycles;
+        last_empty_edge <= edge_number + longint'(cycles) + 1;
+        if (expected_tiles[held_tile][520]) begin
+          time_strip(held_tile, edge_number + longint'(cycles) + 1);
+        end
+      end else if (model_busy) begin
+        busy_left  <= busy_left - 1;
+        model_busy <= busy_left > 1;
+      end
+
+      // Write a row into the store, which must not hold a tile still waiting
+      if (pipe_valid[1]) begin
+        checks++;
+        if (pipe_row[1] == 3'd0 && held_complete && !tile_taken) begin
+          fail($sformatf("tile %0d reached the tile store while tile %0d waited there",
+                         pipe_tile[1], held_tile));
+        end
+        if (pipe_row[1] == 3'd7) begin
+          held_complete <= 1'b1;
+          held_tile     <= pipe_tile[1];
+        end
+      end
+    end
+  end
+
+  // Check every read and every row
+  always @(posedge clock) begin
+    if (reset_n) begin
       if (buffer_read) begin
         logic [83:0] info;
-        int          row;
+        int          line;
         int          column;
         info   = strip_info[loaded_strip[buffer_select]];
-        row    = int'(buffer_address[9:7]);
+        line   = int'(buffer_address[9:7]);
         column = int'(buffer_address[6:0]);
         checks++;
         if (!strip_full[buffer_select]) begin
           fail($sformatf("read of buffer %0d, which is not full", buffer_select));
-        end else if (row >= int'(info[75:72]) || column >= int'(info[8 * row +: 8])) begin
-          fail($sformatf("read of row %0d word %0d, beyond the strip", row, column));
+        end else if (line >= int'(info[75:72]) || column >= int'(info[8 * line +: 8])) begin
+          fail($sformatf("read of row %0d word %0d, beyond the strip", line, column));
         end
       end
 
-      if (first_pixel_edge >= 0 && !pixel_valid && check_tile < tiles) begin
-        gaps++;
+      // Rows of a tile come back to back
+      if (check_row != 0) begin
+        checks++;
       end
-      if (pixel_valid && pixel_ready) begin
-        logic [535:0] expected;
-        logic [7:0]   expected_pixel;
-        expected = expected_tiles[check_tile];
-        expected_pixel = expected[8 * check_pixel +: 8];
-        if (first_pixel_edge < 0) begin
-          first_pixel_edge <= edge_number;
+      if (check_row != 0 && !row_valid) begin
+        fail($sformatf("tile %0d: no row %0d in the cycle after row %0d", check_tile,
+                       check_row, check_row - 1));
+      end
+
+      // Count idle cycles between tiles, inside a strip and between strips
+      if (first_row_edge >= 0 && check_row == 0 && !row_valid && check_tile < tiles) begin
+        if (expected_tiles[check_tile][527:521] == 7'd0) begin
+          boundary_gaps++;
+        end else begin
+          strip_gaps++;
         end
-        last_pixel_edge <= edge_number;
+      end
+
+      if (row_valid) begin
+        logic [535:0] expected;
+        logic [63:0]  expected_row;
+        expected = expected_tiles[check_tile];
+        expected_row = expected[64 * check_row +: 64];
+        if (first_row_edge < 0) begin
+          first_row_edge <= edge_number;
+        end
+        if (check_row == 0 && expected[527:521] == 7'd0) begin
+          strip_start[started_strips] <= edge_number;
+          started_strips <= started_strips + 1;
+        end
+        last_row_edge <= edge_number;
         checks++;
         if (check_tile >= tiles) begin
-          fail("pixel after the last tile");
-        end else if (pixel !== expected_pixel || pixel_index !== 6'(check_pixel)
+          fail("row after the last tile");
+        end else if (row !== expected_row || row_index !== 3'(check_row)
                      || strip !== expected[535:528] || tile !== expected[527:521]
                      || tile_last !== expected[520] || tile_count !== expected[519:512]) begin
-          fail($sformatf({"tile %0d pixel %0d: got %0d index %0d strip %0d tile %0d last %0d ",
-                          "count %0d, expected %0d strip %0d tile %0d last %0d count %0d"},
-                         check_tile, check_pixel, pixel, pixel_index, strip, tile, tile_last,
-                         tile_count, expected_pixel, expected[535:528], expected[527:521],
-                         expected[520], expected[519:512]));
+          fail({$sformatf("tile %0d row %0d: got %016h index %0d strip %0d tile %0d last %0d ",
+                          check_tile, check_row, row, row_index, strip, tile, tile_last),
+                $sformatf("count %0d, expected %016h strip %0d tile %0d last %0d count %0d",
+                          tile_count, expected_row, expected[535:528], expected[527:521],
+                          expected[520], expected[519:512])});
         end
-        if (check_pixel == 63) begin
-          check_pixel <= 0;
-          check_tile  <= check_tile + 1;
+        if (check_row == 7) begin
+          check_row  <= 0;
+          check_tile <= check_tile + 1;
         end else begin
-          check_pixel <= check_pixel + 1;
+          check_row <= check_row + 1;
         end
       end
     end
@@ -233,8 +379,8 @@ module tbuf_tile_former_tb;
     if (!$value$plusargs("fill=%d", fill_mode)) begin
       fill_mode = 0;
     end
-    if (!$value$plusargs("ready=%d", ready_mode)) begin
-      ready_mode = 0;
+    if (!$value$plusargs("output=%d", output_mode)) begin
+      output_mode = 0;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -242,30 +388,32 @@ module tbuf_tile_former_tb;
     $readmemh({folder, "/former_strips.hex"}, strip_info);
     $readmemh({folder, "/former_words.hex"}, strip_words);
     $readmemh({folder, "/former_tiles.hex"}, expected_tiles);
+    $readmemh({folder, "/former_expect.hex"}, expected_words);
     $readmemh({folder, "/former_count.hex"}, counts);
     strips = int'(counts[0]);
     tiles = int'(counts[1]);
-    $display("tile former: %0d strips, %0d tiles, fill mode %0d, ready mode %0d",
-             strips, tiles, fill_mode, ready_mode);
+    $display("tile former: %0d strips, %0d tiles, fill mode %0d, output mode %0d",
+             strips, tiles, fill_mode, output_mode);
     void'($urandom(seed));
 
     // Release the reset and run until every tile has left
-    pixel_ready = 1'b0;
     repeat (3) @(posedge clock);
     @(negedge clock);
     reset_n = 1'b1;
-    while (check_tile < tiles && edge_number < 64 * longint'(tiles) * 4 + 1000 * strips) begin
+    while ((check_tile < tiles || taken < tiles || model_busy)
+           && edge_number < 200 * longint'(tiles) + 1000 * strips + 1000) begin
       @(posedge clock);
     end
     repeat (5) @(posedge clock);
 
     checks++;
-    if (check_tile != tiles) begin
-      fail($sformatf("%0d of %0d tiles came out", check_tile, tiles));
+    if (check_tile != tiles || taken != tiles) begin
+      fail($sformatf("%0d of %0d tiles came out and %0d were taken", check_tile, tiles, taken));
     end
     checks++;
-    if (releases[0] + releases[1] != strips) begin
-      fail($sformatf("%0d releases for %0d strips", releases[0] + releases[1], strips));
+    if (releases[0] + releases[1] != strips || done_strips != strips) begin
+      fail($sformatf("%0d releases and %0d timed strips for %0d strips",
+                     releases[0] + releases[1], done_strips, strips));
     end
     if (fill_mode == 2) begin
       checks++;
@@ -277,14 +425,20 @@ module tbuf_tile_former_tb;
     if (!idle || strip_full != 2'b00) begin
       fail("not idle with both buffers free at the end");
     end
-    if ((fill_mode == 0 || fill_mode == 3) && ready_mode == 0) begin
+
+    // With the output stage never busy, rows come at full rate
+    if ((fill_mode == 0 || fill_mode == 3) && output_mode == 0) begin
       checks++;
-      if (last_pixel_edge - first_pixel_edge + 1 != 64 * longint'(tiles)) begin
-        fail($sformatf("%0d pixels took %0d cycles", 64 * tiles,
-                       last_pixel_edge - first_pixel_edge + 1));
+      if (strip_gaps != 0 || boundary_gaps > strips - 1) begin
+        fail($sformatf("%0d idle cycles inside strips and %0d between %0d strips", strip_gaps,
+                       boundary_gaps, strips));
       end
-      $display("tile former: %0d pixels in %0d cycles", 64 * tiles,
-               last_pixel_edge - first_pixel_edge + 1);
+      $display("tile former: %0d rows in %0d cycles, %0d idle between strips", 8 * tiles,
+               last_row_edge - first_row_edge + 1, boundary_gaps);
+    end
+    if (output_mode == 1) begin
+      $display("tile former: %0d tiles in %0d cycles, worst strip %0d tiles in %0d cycles",
+               tiles, last_empty_edge - first_row_edge, worst_tiles, worst_cycles);
     end
     $display("tile former: %0d passed, %0d failed", checks - failures, failures);
     $finish;
