@@ -83,6 +83,7 @@
       "+test=strips",
       "+test=tiles",
       "+test=narrow",
+      "+test=rate",
       "+test=reset_core",
       "+test=reset_sensor",
       "+test=reset_ring",

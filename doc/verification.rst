@@ -23,9 +23,9 @@ scan_en stay low except in the two test mode checks of reset_traffic. One
 process serves each interface:
 
 * The sensor process sends frames from a queue, with 8 pclk of blanking
-  between lines. It records every pixel of every frame that the chip takes,
-  and holds a new strip back until the strip buffer it needs is surely free,
-  which never happens at full rate.
+  between lines unless a run sets another. It records every pixel of every
+  frame that the chip takes, and holds a new strip back until the strip
+  buffer it needs is surely free. The rate run turns this hold off.
 * The request process drives req_valid, req_strip and req_tile 5.9 ns after
   each rising req_clk edge, and takes req_ready as it was before the edge.
   Requests are accepted only where both were high.
@@ -96,8 +96,8 @@ Checks in every run
      - ring_sdo is not low during ring_rst_n
    * - Watchdog
      - A run takes more than 1.5 ms of simulated time (2.6 ms for evict, 3.5
-       ms for reset_traffic, 7.5 ms for bist, which may have to wait for a
-       second BIST)
+       ms for reset_traffic, 7.5 ms for rate, and 7.5 ms for bist, which may
+       have to wait for a second BIST)
 
 Runs
 ----
@@ -154,6 +154,17 @@ those of the design review (Findings).
        ragged lines whose widths are not multiples of 8, and a line of 1027
        pixels whose pixels past column 1023 are dropped.
      - L1
+   * - rate
+     - Noise frames at the full sensor rate, with the strip hold off, one
+       pclk of sen_lval low between lines and one of sen_fval low between
+       frames (sen_fval and sen_lval rise together). Six frames of 12 lines
+       of 1024 pixels end in partial strips. Six frames of 16 lines follow
+       at each width of 1, 5, 9, 17 and 25 pixels. Last, a frame of 100
+       lines of 1024 pixels is followed by one of 8 lines, with 16 pclk of
+       line blanking. After each group OVERFLOW must not have grown, and
+       every tile of the group's strips is read back. About 5.7 ms of
+       simulated time on a chip that keeps up.
+     -
    * - reset_core
      - rst_n alone in mid-frame and mid-readout, asserted once while req_clk
        is high and once while it is low. A request held across the reset goes
@@ -328,6 +339,8 @@ Option         Effect
 --only A,B     Runs only the named tests
 --four-state   Runs in the four-state simulator instead (see Team tools)
 --seed N       Seed for the four-state simulator
+--read-tiles N Builds a copy of the core with READ_TILES = N (2 to 4) in
+               ``build/bench/read_tiles_N``
 --files        Writes the file list ``build/bench/rtl.f`` and stops
 ============== ==============================================================
 

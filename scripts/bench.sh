@@ -8,6 +8,7 @@ four_state=0
 only=""
 seed=1
 period=11.75
+read_tiles=""
 files_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -15,15 +16,22 @@ while [ $# -gt 0 ]; do
     --only) only="$2"; shift ;;
     --seed) seed="$2"; shift ;;
     --period) period="$2"; shift ;;
+    --read-tiles) read_tiles="$2"; shift ;;
     --files) files_only=1 ;;
     *)
-      echo "usage: $0 [--four-state] [--only NAME,...] [--seed N] [--period NS] [--files]" >&2
+      echo "usage: $0 [--four-state] [--only NAME,...] [--seed N] [--period NS] [--read-tiles N] [--files]" >&2
       exit 2 ;;
   esac
   shift
 done
 
 build=build/bench
+if [ -n "$read_tiles" ]; then
+  case "$read_tiles" in
+    2|3|4) build=build/bench/read_tiles_$read_tiles ;;
+    *) echo "READ_TILES must be 2, 3 or 4" >&2; exit 2 ;;
+  esac
+fi
 mkdir -p "$build/logs"
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
@@ -41,6 +49,18 @@ rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json
   echo "cannot read the RTL file list from design.json" >&2
   exit 2
 }
+
+# Build a copy of the core with another READ_TILES default, as synthesis does
+if [ -n "$read_tiles" ]; then
+  sed -E "s/(parameter[[:space:]]+int[[:space:]]+READ_TILES[[:space:]]*=[[:space:]]*)[0-9]+/\1$read_tiles/" \
+    rtl/tbuf_core.sv > "$build/tbuf_core.sv"
+  if ! grep -Eq "parameter[[:space:]]+int[[:space:]]+READ_TILES[[:space:]]*=[[:space:]]*$read_tiles\b" "$build/tbuf_core.sv"; then
+    echo "rtl/tbuf_core.sv has no READ_TILES default to replace" >&2
+    exit 2
+  fi
+  rtl_files=$(echo "$rtl_files" | sed "s#^rtl/tbuf_core.sv\$#$build/tbuf_core.sv#")
+  echo "bench: READ_TILES = $read_tiles from $build/tbuf_core.sv"
+fi
 {
   echo "+define+FUNCTIONAL"
   echo "$build/sg13g2_io_pads.v"

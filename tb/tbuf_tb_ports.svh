@@ -34,6 +34,7 @@
   int frame_salt;
   int open_rec;
   int sensor_blank;
+  bit strip_hold;
 
   localparam int F_TENTATIVE = 1;
   localparam int F_DROP      = 2;
@@ -82,7 +83,7 @@
 
   // The writer fills strip buffers alternately, so a strip needs the buffer of
   // the strip two back. The wait assumes a tile former close to one pixel per
-  // cycle, and never waits at full rate with minimal blanking.
+  // cycle. Clear strip_hold to send at the sensor's own pace instead.
   task automatic wait_until_free();
     int older;
     realtime free_at;
@@ -115,7 +116,7 @@
       w = line_width(width, vary, line);
 
       // Hold a new strip back until the strip buffer it needs is surely free
-      if (frame_taken && line % 8 == 0) wait_until_free();
+      if (frame_taken && strip_hold && line % 8 == 0) wait_until_free();
       for (int col = 0; col < w; col++) begin
         if (!(line == 0 && col == 0 && (flags & F_IMMEDIATE) != 0)) sensor_cycle();
         if (sensor_abort) begin

@@ -497,6 +497,98 @@
     require(CAT_SWEEP, 20, "tiles at line ends");
   endtask
 
+  // Full sensor rate with minimal blanking
+
+  int overflow_seen;
+  int tiles_read;
+
+  // Read OVERFLOW after a group of frames and fail on any new count
+  task automatic check_overflow(string what);
+    int value;
+    ring_read(REG_OVERFLOW, value);
+    if (value < 0) return;
+    note($sformatf("%s: OVERFLOW reads %0d", what, value));
+    if (value != overflow_seen)
+      fail($sformatf("%s: the sensor FIFO overflowed %0d times", what, value - overflow_seen));
+    overflow_seen = value;
+  endtask
+
+  // Read every tile of strips first to last, all of which the ring must hold
+  task automatic read_strips(int first, int last, string what);
+    int r, tiles;
+    tiles = 0;
+    for (int n = first; n <= last; n++) begin
+      wait_done(n % 256);
+      r = m.find_record(n % 256);
+      for (int t = 0; t < m.rec_tiles[r]; t++) begin
+        if (m.expected_outcome(n % 256, t, $realtime) != ACCEPT)
+          fail($sformatf("%s: strip %0d tile %0d is not readable in the model", what, n % 256, t));
+        issue(n % 256, t, CAT_SWEEP, ACCEPT);
+        tiles++;
+      end
+    end
+    wait_answers(tiles * 70 + 4000);
+    tiles_read += tiles;
+    note($sformatf("%s: read %0d tiles of strips %0d to %0d", what, tiles, first % 256, last % 256));
+  endtask
+
+  // Check the frames sent from strip first on and read all their strips
+  task automatic rate_check(int first, string what);
+    int count;
+    wait_frames();
+    count = (m.next_number - first + 256) % 256;
+    if (count == 0) begin
+      fail($sformatf("%s: no strip recorded", what));
+      return;
+    end
+    wait_done((first + count - 1) % 256);
+    check_overflow(what);
+    read_strips(first, first + count - 1, what);
+  endtask
+
+  // Send frames of one shape back to back
+  task automatic rate_frames(int count, int lines, int width, string what);
+    int first;
+    first = m.next_number;
+    for (int i = 0; i < count; i++) frame(lines, width, PAT_NOISE, 0, F_IMMEDIATE, 0);
+    rate_check(first, what);
+  endtask
+
+  task automatic test_rate();
+    int widths [5] = '{1, 5, 9, 17, 25};
+    int first;
+    overflow_seen = 0;
+    tiles_read = 0;
+
+    // Wait for the ring synchronizer, which ignores an earlier start bit
+    repeat (4) @(posedge ring_clk);
+    ring_expect(REG_CONTROL, 16'hffff, 16'h0001, "CONTROL before the frames");
+    ring_expect(REG_STATUS, 16'h000f, 16'h0001, "STATUS before the frames");
+
+    // Send each frame at the sensor's pace. fval and lval rise together,
+    // lval is low for one cycle between lines and fval for one between frames.
+    strip_hold = 0;
+
+    // Frames that end in a partial strip
+    sensor_blank = 1;
+    rate_frames(6, 12, 1024, "six 12-line frames of 1024 pixels");
+
+    // Lines narrower than a tile or not a multiple of eight pixels
+    foreach (widths[i])
+      rate_frames(6, 16, widths[i], $sformatf("six 16-line frames of %0d pixels", widths[i]));
+
+    // Follow a tall frame with line blanking, whose partial strip meets the next frame
+    sensor_blank = 16;
+    first = m.next_number;
+    frame(100, 1024, PAT_NOISE, 0, F_IMMEDIATE, 0);
+    frame(8, 1024, PAT_NOISE, 0, F_IMMEDIATE, 0);
+    rate_check(first, "a 100-line and an 8-line frame of 1024 pixels, 16 cycles of line blanking");
+
+    check_strips(-1, "after the frames");
+    require(CAT_SWEEP, tiles_read, "the strips sent at full rate");
+    note($sformatf("OVERFLOW reads %0d after every frame", overflow_seen));
+  endtask
+
   // Core reset alone
 
   task automatic test_reset_core();
