@@ -47,10 +47,11 @@ The timing of the chip enters the model only as bounds:
 ================================ ==============================================
 Event                            Bound in the model
 ================================ ==============================================
-Strip complete, at the earliest  64 cycles a tile after the strip is closed
-Strip complete, at the latest    64 x 1.06 cycles a tile plus 340 cycles, from
-                                 60 cycles after the strip is closed or from
-                                 the end of the strip before, if later
+Strip complete, at the earliest  8 cycles a tile after the strip is closed
+Strip buffer free, at the latest 16 cycles a tile plus 40 cycles, from 60
+                                 cycles after the strip is closed or from the
+                                 latest release of the buffer before, if later
+Strip complete, at the latest    100 cycles after its buffer is free
 Slot taken by a new strip        1 us after the strip's first pixel is sent
 Ring write pointer               between the words of the strips surely
                                  complete and those of the tiles that the tile
@@ -59,9 +60,12 @@ Ring write pointer               between the words of the strips surely
 
 A request for a tile whose start lies more than 16352 words behind the lower
 bound of the pointer must be rejected, and one that lies within 16352 words of
-the upper bound must not be rejected for eviction. The 6% margin on the tile
-former still keeps up with the sensor at minimal blanking, so a chip slower
-than that overflows its FIFO in the workload run.
+the upper bound must not be rejected for eviction. The tile former reads one
+tile row per cycle, so no strip completes sooner than 8 cycles a tile. A raw
+tile leaves the compressor every 12 cycles, and the other 4 cycles a tile
+cover the reader, which wins every bank and directory conflict with the ring
+writer. A chip slower than that fails the outcome check of the tiles that the
+model then calls readable.
 
 Checks in every run
 -------------------
@@ -177,14 +181,16 @@ those of the design review (Findings).
    * - reset_sensor
      - sen_rst_n alone in the third line of a strip. That strip stays
        rejected and numbering goes on. A frame that starts in the first cycle
-       after the reset is taken or dropped as a whole, as STRIPS tells. Two
-       one-line strips then stall the writer so that the next frame
-       overflows. OVERFLOW counts, sen_rst_n clears it, and both buffered
-       strips are still compressed and read. A second stall makes a frame
-       lose its frame end in the full FIFO, so the next frame start must
-       close the partial strip. That frame is numbered two past the stalled
-       strips (STRIPS), and it and every tile of the two strips compressed
-       back to back are read.
+       after the reset is taken or dropped as a whole, as STRIPS tells. A
+       one-line strip of 1024 pixels and one of a single tile then stall the
+       writer, so that the next frame overflows. OVERFLOW counts, sen_rst_n
+       clears it, and both buffered strips are still compressed and read. A
+       second stall makes a frame lose its frame end in the full FIFO, so the
+       next frame start must close the partial strip. That frame is numbered
+       two past the stalled strips (STRIPS), and it and every tile of the two
+       strips compressed back to back are read. The run fails if the model
+       cannot rule out that the tile former freed a buffer before sen_rst_n,
+       or before the end of the frame that loses its frame end.
      - L3, R3
    * - reset_ring
      - ring_rst_n alone in mid-frame, cutting a read frame. Nothing comes out
@@ -204,9 +210,12 @@ those of the design review (Findings).
        back. A final rst_n clears bist_done and bist_pass.
      - L4, R2
    * - evict
-     - One frame of 17 noise strips of 1024 words laps the 16384-word ring
-       while requests fall well inside it (answered), near the boundary
-       (either outcome, and both must occur) and far past it (rejected).
+     - One frame of 17 noise strips of 1024 words and then 12 one-line noise
+       frames of 1024 words each lap the 16384-word ring while requests fall
+       well inside it (answered), near the boundary (either outcome, and both
+       must occur) and far past it (rejected). The one-line strips keep the
+       write pointer moving, since each is compressed in about the time the
+       sensor takes to send it.
      - L1
    * - reset_traffic
      - During the power-on reset, test_mode is raised for 24 clk edges and
@@ -367,25 +376,25 @@ the SRAM macro models of that file in place of the kit's (see SRAM macro
 models), and ``--only A,B`` limits it to the named runs. To run it (about 14
 minutes with 4 jobs)::
 
-   tests/mutants/mutant_bench.sh --out build/mutants-a/mb1
+   tests/mutants/mutant_bench.sh --out build/mutants-c/mb1
 
 ======================================== ========== ================== ===================================
 Mutant                                   Verdict    First failing run  Comparison
 ======================================== ========== ================== ===================================
-none (the RTL against itself)            equal                         build/mutants-a/mb1
-sensor_clock_inverted                    caught     strips             build/mutants-a/mb1
-collar_select_bank3                      equal                         build/mutants-a/mb1
+none (the RTL against itself)            equal                         build/mutants-c/mb1
+sensor_clock_inverted                    caught     strips             build/mutants-c/mb1
+collar_select_bank3                      equal                         build/mutants-c/mb1
 collar_select_bank3, with the models     caught     bist               build/mutants-b/sram_model_cases/bench
-compressor_complete_unreset              equal                         build/mutants-a/mb1
-output_words_unreset                     equal                         build/mutants-a/mb1
-read_pointer_sync_unreset                equal                         build/mutants-a/mb1
-next_valid_unreset                       equal                         build/mutants-a/mb1
-header_strip_every_cycle                 equal                         build/mutants-a/mb1
+compressor_complete_unreset              equal                         build/mutants-c/mb1
+output_words_unreset                     equal                         build/mutants-c/mb1
+read_pointer_sync_unreset                equal                         build/mutants-c/mb1
+row_valid_unreset                        equal                         build/mutants-c/mb1
+header_strip_every_cycle                 equal                         build/mutants-c/mb1
 bist_done_any_state                      caught     bist               build/mutants-b/mb91
 ======================================== ========== ================== ===================================
 
-The rows of build/mutants-a/mb1 are from the command above with the bench before
-the aimed BIST start. The two rows of build/mutants-b are from the bist run
+The rows of build/mutants-c/mb1 are from the command above with the bench of
+this page. The two rows of build/mutants-b are from the bist run
 alone, with the bench of this page, the second through
 ``tests/cases/sram_models/run.sh build/mutants-b/sram_model_cases``::
 
@@ -522,7 +531,7 @@ start was added, the run failed after 300000 cycles.
 
 The survivors below were each rebuilt by hand as a patch in
 ``tests/mutants`` and run through every run of the bench beside the
-unchanged RTL (see Mutant comparison, build/mutants-a/mb1). In every run, each
+unchanged RTL (see Mutant comparison, build/mutants-c/mb1). In every run, each
 mutant's output pins equal those of the RTL one nanosecond after every clock
 edge, so no check at the pins can catch them with the bench's stimulus. The
 reasons are these:
@@ -551,14 +560,18 @@ flag without reset        (the output buffer is idle). Without a clk edge,
                           before its slot completes.
 Compressor output word    Every copy of a tile loads all eight words before
 count without reset       any of them is sent.
-Tile former next word     In reset the flag is cleared by the first clk edge.
-flag without reset        Without one, a row of zeros with pixel indices 0 to
-                          7 precedes the first tile, whose own pixels then
-                          overwrite everything that row left.
+Tile former row flag      In reset the flag is cleared by the first clk edge.
+without reset             Without one, a row of zeros at row index 0 precedes
+                          the first tile, whose own eight rows then overwrite
+                          everything that row left.
 Ring writer loads the     The compressor changes the strip number only when
-strip number every cycle  it copies a tile, at least 64 cycles after the
-                          previous header was taken, and the ring writer
-                          finishes a tile well inside that.
+strip number every cycle  it copies a tile, which waits until the ring writer
+                          has taken the last word of the tile before. The
+                          ring writer writes that tile's entry two edges
+                          later, unless the reader holds the word's bank or
+                          the directory macro. In every run a new strip's
+                          number came at least one edge after the entry of
+                          the old strip's last tile.
 ========================= ===================================================
 
 The compressor's output word count survives in the analysis only when it is

@@ -36,6 +36,11 @@
   localparam int MAX_REC     = 256;
   localparam int STORE_SLOTS = 64;
 
+  // Strip timing bounds in clk cycles
+  localparam int TILE_CYCLES_MIN = 8;
+  localparam int TILE_CYCLES_MAX = 16;
+  localparam int DRAIN_CYCLES    = 100;
+
   // Pixel patterns
   localparam int PAT_NOISE  = 0;
   localparam int PAT_MIX    = 1;
@@ -298,16 +303,17 @@
           break;
         end
 
-      // The tile former reads one pixel per cycle, so it needs at least 64 cycles a tile.
-      // The upper bound allows 6% more, which still keeps up with the sensor at minimal blanking.
-      rec_done_min[r] = now + tiles * 64 * clk_period;
+      // The tile former reads one tile row per cycle, so a strip needs at least 8 cycles a tile.
+      // A raw tile leaves the compressor every 12 cycles, and 16 a tile also covers the reader,
+      // which wins every bank and directory conflict with the ring writer.
+      rec_done_min[r] = now + tiles * TILE_CYCLES_MIN * clk_period;
       rec_fstart_max[r] = now + 60 * clk_period;
       if (prev >= 0) begin
-        rec_done_min[r] = tmax(now, rec_done_min[prev]) + tiles * 64 * clk_period;
+        rec_done_min[r] = tmax(now, rec_done_min[prev]) + tiles * TILE_CYCLES_MIN * clk_period;
         rec_fstart_max[r] = tmax(rec_fstart_max[r], rec_fdone_max[prev]);
       end
-      rec_fdone_max[r] = rec_fstart_max[r] + (tiles * 64 * 1.06 + 40) * clk_period;
-      rec_done_max[r] = rec_fdone_max[r] + 300 * clk_period;
+      rec_fdone_max[r] = rec_fstart_max[r] + (tiles * TILE_CYCLES_MAX + 40) * clk_period;
+      rec_done_max[r] = rec_fdone_max[r] + DRAIN_CYCLES * clk_period;
       rec_state[r] = tentative ? ST_MAYBE : ST_CLOSED;
     endfunction
 
@@ -362,13 +368,13 @@
         if (rec_epoch[i] != epoch) continue;
         if (rec_state[i] != ST_CLOSED && rec_state[i] != ST_MAYBE) continue;
         if (now >= rec_close[i]) begin
-          n = $rtoi((now - rec_close[i]) / (64.0 * clk_period)) + 1;
+          n = $rtoi((now - rec_close[i]) / (TILE_CYCLES_MIN * clk_period)) + 1;
           high = rec_start[i][imin(n, rec_tiles[i])];
         end
         if (rec_state[i] != ST_CLOSED) continue;
         if (now >= rec_done_max[i]) low = rec_start[i][rec_tiles[i]];
         else if (now > rec_fstart_max[i]) begin
-          n = $rtoi((now - rec_fstart_max[i]) / (64.0 * 1.25 * clk_period)) - 4;
+          n = $rtoi((now - rec_fstart_max[i]) / (TILE_CYCLES_MAX * 1.25 * clk_period)) - 4;
           if (n > 0) low = imax(low, rec_start[i][imin(n, rec_tiles[i])]);
         end
       end

@@ -82,8 +82,8 @@
   endfunction
 
   // The writer fills strip buffers alternately, so a strip needs the buffer of
-  // the strip two back. The wait assumes a tile former close to one pixel per
-  // cycle. Clear strip_hold to send at the sensor's own pace instead.
+  // the strip two back, which is free once the tile former has surely read it.
+  // Clear strip_hold to send at the sensor's own pace instead.
   task automatic wait_until_free();
     int older;
     realtime free_at;
@@ -93,7 +93,7 @@
       if (m.rec_epoch[i] == m.epoch && (m.rec_state[i] == ST_CLOSED || m.rec_state[i] == ST_MAYBE)) begin
         older++;
         if (older == 2) begin
-          free_at = m.rec_done_min[i] + (300 + 1.3 * m.rec_tiles[i]) * clk_period;
+          free_at = m.rec_fdone_max[i];
           break;
         end
       end
@@ -270,15 +270,6 @@
     q.category = category;
     q.intended = intended;
     issue_q.push_back(q);
-  endtask
-
-  task automatic issue_front(int strip, int tile, int category, int intended);
-    request_t q;
-    q.strip = strip;
-    q.tile = tile;
-    q.category = category;
-    q.intended = intended;
-    issue_q.push_front(q);
   endtask
 
   function automatic void take_request();

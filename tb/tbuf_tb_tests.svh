@@ -38,6 +38,22 @@
       fail($sformatf("only %0d of %0d requests for %s met their intended outcome", cat_on_target[category], count, what));
   endfunction
 
+  // Hold the request stream back until every answer is in, so that the next
+  // request goes in at the next req_clk edges
+  task automatic quiet_stream();
+    stream_pause = 1;
+    wait_answers();
+  endtask
+
+  // Request a tile of a strip half way from its close to its earliest completion
+  task automatic request_compressing(int number, int tile);
+    int r;
+    wait_closed(number);
+    r = m.find_record(number);
+    wait_until((m.rec_close[r] + m.rec_done_min[r]) / 2.0);
+    issue(number, tile, CAT_COMPRESSING, REJECT);
+  endtask
+
   // Check the last completed strip number in STRIPS against what the model allows
   task automatic check_strips(int first, string what);
     int value, low, high;
@@ -309,20 +325,27 @@
   // Readable strips
 
   task automatic test_strips();
-    int r, first;
+    int r, first, number;
     frame(320, 24, PAT_MIX, 0, 0, 96);
     frame(320, 24, PAT_MIX, 0, 0, 96);
     frame(20, 24, PAT_MIX);
     wait_done(0);
     stream_mode = STREAM_READY;
 
-    // Request the strip being filled, then the one being compressed
+    // Request the strip being filled, then the one being compressed. A strip
+    // of three tiles is compressed within a few dozen cycles, so hold the
+    // stream back meanwhile.
+    wait_open(11);
+    quiet_stream();
     wait_lines(12, 2);
     issue(12, 0, CAT_FILLING, REJECT);
-    wait_closed(12);
-    issue_front(12, 1, CAT_COMPRESSING, REJECT);
+    request_compressing(12, 1);
+    wait_answers();
+    stream_pause = 0;
 
     // Go on into the second frame, numbered from 40
+    wait_open(44);
+    quiet_stream();
     wait_open(45);
     r = m.find_record(45);
     wait_until(m.rec_sure_start[r]);
@@ -337,8 +360,15 @@
     issue(35, 3, CAT_BEYOND, REJECT);
     issue(35, 127, CAT_BEYOND, REJECT);
     issue(35, 2, CAT_LAST_TILE, ACCEPT);
-    wait_closed(46);
-    issue_front(46, 2, CAT_COMPRESSING, REJECT);
+
+    // Request the next strip to close while it is compressed
+    wait_answers();
+    number = m.next_number;
+    r = m.rec_count - 1;
+    if (m.rec_state[r] == ST_FILLING) number = m.rec_number[r];
+    request_compressing(number, 2);
+    wait_answers();
+    stream_pause = 0;
     check_strips(40, "in the second frame");
     ring_expect(REG_STATUS, 16'h0031, 16'h0031, "STATUS in a frame");
 
@@ -407,13 +437,13 @@
     if (m.file_count == 0) fail("no tiles read from tests/cases/bench_tiles.hex");
     frame(8, 8 * m.imax(m.file_count, 1), PAT_FILE);
 
-    // Request a strip still being compressed
+    // Request a strip still being compressed, early and shortly before its earliest completion
     wait_closed(0);
     r = m.find_record(0);
-    wait_until(m.rec_close[r] + 2000 * clk_period);
+    wait_until(m.rec_close[r] + (m.rec_done_min[r] - m.rec_close[r]) / 4.0);
     issue(0, 0, CAT_COMPRESSING, REJECT);
     issue(0, 5, CAT_COMPRESSING, REJECT);
-    wait_until(m.rec_done_min[r] - 300 * clk_period);
+    wait_until(m.rec_done_min[r] - 40 * clk_period);
     issue(0, 0, CAT_COMPRESSING, REJECT);
     issue(0, 100, CAT_COMPRESSING, REJECT);
 
@@ -666,6 +696,18 @@
 
   // Sensor reset alone
 
+  // Fail unless the tile former can still be reading strip number, so that
+  // the writer has surely stalled without a free buffer until now
+  task automatic check_stalled(int number, string what);
+    int r;
+    r = m.find_record(number);
+    if ($realtime >= m.rec_done_min[r])
+      fail($sformatf("the writer may have left its stall before %s (strip %0d could be read by %0.1f ns)",
+                     what, number, m.rec_done_min[r]));
+    else note($sformatf("writer still stalled at %s, %0.1f ns before strip %0d can be read",
+                        what, m.rec_done_min[r] - $realtime, number));
+  endtask
+
   task automatic test_reset_sensor();
     int value, r, first_after, a, b;
     frame(16, 256, PAT_MIX);
@@ -711,46 +753,52 @@
     wait_frames();
     ring_expect(REG_OVERFLOW, 16'hffff, 16'h0000, "OVERFLOW before the stall");
 
-    // Stall the writer with two one-line strips, so that the third frame overflows
+    // Stall the writer with a one-line strip of 128 raw tiles and one of a
+    // single tile, so that the third frame finds both buffers full and
+    // overflows. The tile former is still reading the first strip when
+    // sen_rst_n comes, so the third frame is dropped whole.
     a = m.next_number;
     b = a + 1;
     frame(1, 1024, PAT_NOISE, 0, 0, 8);
-    frame(1, 1024, PAT_NOISE, 0, 0, 8);
-    frame(1, 1024, PAT_NOISE, 0, F_DROP, 8);
+    frame(1, 8, PAT_NOISE, 0, 0, 8);
+    frame(1, 64, PAT_NOISE, 0, F_DROP, 8);
     wait_frames();
     ring_read(REG_OVERFLOW, value);
     if (value <= 0) fail("no overflow counted while the writer stalled");
     else note($sformatf("OVERFLOW reads %0d during the stall", value));
+    check_stalled(a, "sen_rst_n");
     sensor_reset_begin();
     #200.0;
     sensor_reset_end();
     ring_expect(REG_OVERFLOW, 16'hffff, 16'h0000, "OVERFLOW after sen_rst_n");
 
     // Read both buffered strips, which are still compressed
-    r = m.find_record(a);
+    r = m.find_record(b);
     wait_until(m.rec_fdone_max[r] + 500.0);
     first_after = m.next_number;
     frame(8, 256, PAT_MIX);
     wait_done(first_after);
     check_strips(-1, "after the stall");
-    for (int t = 0; t < 128; t += 9) begin
-      issue(a, t, CAT_SWEEP, ACCEPT);
-      issue(b, 127 - t, CAT_SWEEP, ACCEPT);
-    end
+    for (int t = 0; t < 128; t++) issue(a, t, CAT_SWEEP, ACCEPT);
+    issue(b, 0, CAT_SWEEP, ACCEPT);
+    issue(b, 1, CAT_BEYOND, REJECT);
     for (int t = 0; t < 32; t += 6) issue(first_after, t, CAT_SWEEP, ACCEPT);
     issue(3, 9, CAT_ABANDONED, REJECT);
     wait_answers();
     if (first_after != b + 1) fail($sformatf("model numbering went from %0d to %0d", b, first_after));
 
-    // Stall the writer again, so that the third frame loses its frame end in
-    // the full FIFO and the next frame start must close its partial strip
+    // Stall the writer again with a third frame short enough to end in the
+    // stall, so that it loses its frame end in the full FIFO. The writer then
+    // takes the frame start and 15 pixels, and the next frame start must close
+    // that partial strip.
     wait_frames();
     a = m.next_number;
     b = a + 1;
     frame(1, 1024, PAT_NOISE, 0, 0, 8);
-    frame(1, 1024, PAT_NOISE, 0, 0, 8);
-    frame(1, 1024, PAT_NOISE, 0, F_DROP, 8);
+    frame(1, 8, PAT_NOISE, 0, 0, 8);
+    frame(1, 64, PAT_NOISE, 0, F_DROP, 8);
     wait_frames();
+    check_stalled(a, "the end of the third frame");
     m.add_unknown($realtime);
     ring_read(REG_OVERFLOW, value);
     if (value <= 0) fail("no overflow counted in the second stall");
@@ -762,15 +810,15 @@
     check_strips(first_after, "after a frame start closed a partial strip");
 
     // Read every tile of the strips compressed back to back, and of the new frame
-    for (int t = 0; t < 128; t++) begin
-      issue(a, t, CAT_SWEEP, ACCEPT);
-      issue(b, t, CAT_SWEEP, ACCEPT);
-    end
+    for (int t = 0; t < 128; t++) issue(a, t, CAT_SWEEP, ACCEPT);
+    issue(b, 0, CAT_SWEEP, ACCEPT);
+    issue(b, 1, CAT_BEYOND, REJECT);
     for (int t = 0; t < 32; t++) issue(first_after, t, CAT_SWEEP, ACCEPT);
     wait_answers(40000);
     if (first_after != b + 2) fail($sformatf("model numbering went from %0d to %0d over the cut strip", b, first_after));
     require(CAT_ABANDONED, 3, "the abandoned strip");
     require(CAT_SWEEP, 300, "strips around the stalls");
+    require(CAT_BEYOND, 2, "tiles beyond the one-tile strips");
   endtask
 
   // Ring reset alone
@@ -970,11 +1018,18 @@
   // Eviction race
 
   task automatic test_evict();
+    int last;
     frame(136, 1024, PAT_NOISE);
+
+    // Lap further with one-line strips, each compressed in about the time
+    // the sensor takes to send it, so that the write pointer keeps moving
+    for (int i = 0; i < 12; i++) frame(1, 1024, PAT_NOISE, 0, 0, 8);
     wait_done(0);
     stream_mode = STREAM_EVICT;
     wait_frames();
-    wait_done(16);
+    last = (m.next_number + 255) % 256;
+    wait_done(last);
+    note($sformatf("strip %0d complete, %0d words written to the ring", last, m.w_total));
     #20000.0;
     stream_mode = STREAM_OFF;
     wait_answers();
@@ -1023,7 +1078,7 @@
   endtask
 
   task automatic test_reset_traffic();
-    int first, lines, kind, older;
+    int first, lines, kind, older, r;
     stream_mode = STREAM_READY;
 
     for (int pulse = 0; pulse < 6; pulse++) begin
@@ -1033,7 +1088,8 @@
       kind = (pulse % 3 == 2) ? 1 : 0;
       if (kind == 0) begin
         // Reset the core while the first strip is compressed and the second fills
-        wait_until(m.rec_close[m.find_record(first)] + (40 + m.rand_below(4000)) * clk_period);
+        r = m.find_record(first);
+        wait_until(m.rec_close[r] + (40 + m.rand_below(12 * m.rec_tiles[r])) * clk_period);
         note($sformatf("rst_n pulse %0d", pulse));
         core_reset_begin();
         sensor_abort = 1;
@@ -1070,7 +1126,7 @@
       first = m.next_number;
       frame(8, 128, PAT_MIX, 0, 0, 16);
       wait_closed(first);
-      wait_until(m.rec_close[m.find_record(first)] + (pulse * 79 % 1100 + m.rand_below(60)) * clk_period);
+      wait_until(m.rec_close[m.find_record(first)] + (pulse * 15 + m.rand_below(8)) * clk_period);
       core_reset_begin();
       #(100.0 + m.rand_below(200));
       core_reset_end();
