@@ -219,6 +219,17 @@ copied before the new tile's first row arrives. Tiles then follow each other
 at about 12 cycles for a raw tile (header, eight words and the directory
 entry in the ring writer), and fewer for a tile of fewer planes.
 
+The sensor side keeps up with one pixel per sen_pclk cycle and one cycle of
+blanking for any clk at or above the frequency of sen_pclk, in every frame of
+two lines or more, whatever its width and height. A strip of ``n`` lines of
+``W`` pixels arrives in at least ``n * (W + 1)`` cycles, and its tiles leave
+the compressor in at most about ``1.5 * W`` cycles while the writer fills the
+other buffer. A run of one-line frames is the exception: a one-line tile of
+noise is stored raw, as eight words for eight pixels, so each such frame needs
+about ``1.5 * W`` cycles against its ``W + 2``, and the FIFO overflows unless
+the sensor leaves about ``0.45 * W`` sen_pclk cycles of blanking between
+frames at 85 MHz (``0.25 * W`` at 100 MHz).
+
 Compression format
 ------------------
 

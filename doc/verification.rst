@@ -230,6 +230,15 @@ those of the design review (Findings).
        below.
      - L3
 
+The run rate_line is a listed miss and stays out of the run list, because it
+fails. It sends twelve frames of one line of 1024 noise pixels each at the
+full rate, with one pclk of blanking, then checks OVERFLOW and reads every
+tile back. A one-line tile of noise is stored raw, as eight words for eight
+pixels, so such a frame needs about 1.5 clk cycles a pixel in the ring writer,
+and OVERFLOW reads 3828 at 11.75 ns and 2085 at 10.0 ns. Frames of two lines
+or more lose nothing (run rate). To run it after a bench build, use
+``build/bench/verilator/Vtbuf_tb +test=rate_line +period_ns=11.75``.
+
 Scan flush
 ----------
 

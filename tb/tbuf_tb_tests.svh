@@ -619,6 +619,19 @@
     note($sformatf("OVERFLOW reads %0d after every frame", overflow_seen));
   endtask
 
+  // One-line frames at full rate, which overflow the FIFO
+  task automatic test_rate_line();
+    overflow_seen = 0;
+    tiles_read = 0;
+    repeat (4) @(posedge ring_clk);
+    strip_hold = 0;
+    sensor_blank = 1;
+    rate_frames(12, 1, 1024, "twelve 1-line frames of 1024 pixels");
+    check_strips(-1, "after the frames");
+    require(CAT_SWEEP, tiles_read, "the one-line strips");
+    note($sformatf("OVERFLOW reads %0d after every frame", overflow_seen));
+  endtask
+
   // Core reset alone
 
   task automatic test_reset_core();
