@@ -442,43 +442,38 @@ ring_sdi whatever the state of the node.
 Results
 -------
 
-On the RTL in Verilator every run passes. In the sign-off bench check
-(``signoff run signoff/tbuf.toml --only bench,coverage --out
-build/mutants-b/bc1``) the eleven runs took 21.7 s together on a busy machine,
-against the 40 s that the sign-off command allows them. The check itself took
-51 s, since it also builds the bench, and coverage reached 99.5% of lines and
-99.1% of branches. The bench of this page differs from that one only in how
-the bist run treats a second BIST after its aimed start, and its eleven runs
-passed again in ``signoff run signoff/tbuf.toml --only bench --out
-build/mutants-b/b2`` (16.5 s together). The times below are each run's own wall
-time from its log in build/mutants-b/bc1:
+On the RTL in Verilator every run passes. In the bench check of the whole
+sign-off run signoff-whole-100-2 (commit 4056813, clk at 10.0 ns) the twelve
+runs of the list passed. The times below are each run's own wall time from
+its log in the command's bench folder:
 
 ============= ======== ==================================================
 Run           Time     Result
 ============= ======== ==================================================
-workload      1.5 s    pass, readout_rate_pct 100, sensor_overflows 0
-latency       0.2 s    pass, read_latency_cycles 15
-strips        0.8 s    pass
-tiles         0.8 s    pass
-narrow        0.8 s    pass
-reset_core    0.4 s    pass
-reset_sensor  1.8 s    pass
-reset_ring    0.4 s    pass
-bist          5.0 s    pass, BIST done within 225882 cycles, aimed start in
-                       its last cycle
-evict         4.3 s    pass, 44 boundary requests answered, 102 rejected
-reset_traffic 5.5 s    pass, pix_data 0xff before the scan flush, 0 after
+workload      0.4 s    pass, readout_rate_pct 100, sensor_overflows 0
+latency       0.1 s    pass, read_latency_cycles 15
+strips        0.2 s    pass
+tiles         0.2 s    pass
+narrow        0.2 s    pass
+rate          2.7 s    pass, OVERFLOW 0 after every group of frames
+reset_core    0.1 s    pass
+reset_sensor  0.3 s    pass
+reset_ring    0.1 s    pass
+bist          1.2 s    pass, BIST done within 225968 cycles
+evict         1.2 s    pass, 65 requests near the boundary answered, 614
+                       rejected
+reset_traffic 0.9 s    pass
 ============= ======== ==================================================
 
 The first pixel leaves 7 cycles plus one for each stored word after the
 accepting edge, and 6 cycles for a flat tile. Only raw tiles take the 15
 cycles that the specification gives for every tile.
 
-In the four-state simulator every run passed as well, in 42 s for all eleven,
-with the bench before the aimed BIST start. The strips run with its stopped
-sen_pclk also passed there with seed 1 (``tools/sim_four_state.sh``, log in
-build/mutants-a/four). The changed bist run has not been run in the four-state
-simulator.
+In the four-state simulator every run of the list passed at 11.75 ns and at
+10.0 ns, on the RTL and bench of commit 6642c4e with
+``scripts/bench.sh --four-state``.
+Verilator passed them with seeds 2 to 6 at both periods and at READ_TILES = 4
+and 2 as well.
 
 The sign-off mutant analysis gave these counts. The bars are 26 of 30 over
 all modules and 14 of 20 in control logic.
