@@ -523,7 +523,7 @@ Strip writer to read check and status
 strip_start      1     pulse: a strip was started
 strip_number     8     number of that strip (slot and tag)
 frame_first      8     number of the first strip of the current frame
-frame_active     1     between a frame start and its end
+frame_active     1     from the start of a frame that is taken to its end
 ================ ===== ======================================================
 
 Strip handover (strip writer to tile former): ``strip_full[b]`` is set by the
