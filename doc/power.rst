@@ -266,36 +266,35 @@ Limits of the analysis
 Main's layout at both grades
 ----------------------------
 
-Release 1.1 serves the 85 MHz and the 100 MHz grade with one layout
-(main's layout t3). At 100 MHz the same grid carries more current, because
-the core and the output pads switch 18% more often. The figures below come
-from the whole runs signoff-whole-85-1 (commit 901a850) and
-signoff-whole-100-1 (commit efe51e1), which built the same layout, and the
-project's own checks that ``make signoff`` ran on each, with the workload
+The chip serves the 85 MHz and the 100 MHz grade with one layout. At
+100 MHz the same grid carries more current, because the core and the output
+pads switch more often. The figures below come from the whole runs of commit
+4056813, signoff-whole-85-2 and signoff-whole-100-2, on one build, and the
+project's own checks that ``make signoff`` ran after each, with the workload
 and each macro's march at the grade's period (11.75 ns and 10 ns). The
-sign-off command gave 83.0 mW in the workload window at 85 MHz and
-95.8 mW at 100 MHz.
+sign-off command gave 82.12 mW in the workload window at 85 MHz and
+95.25 mW at 100 MHz.
 
 ============================== ============ ============ ============ ============ ========
 Figure at 1.25 times the peak  85 MHz VDD   85 MHz VSS   100 MHz VDD  100 MHz VSS  Limit
 ============================== ============ ============ ============ ============ ========
-Static drop, sign-off workload 3.58 mV      4.23 mV      4.03 mV      4.78 mV      24 mV
-                               (0.30%)      (0.35%)      (0.34%)      (0.40%)      (2%)
-Static drop, layout tool,      5.19 mV      10.88 mV     5.83 mV      12.63 mV     24 mV
+Static drop, sign-off workload 3.36 mV      4.35 mV      3.88 mV      4.99 mV      24 mV
+                               (0.28%)      (0.36%)      (0.32%)      (0.42%)      (2%)
+Static drop, layout tool,      5.24 mV      10.85 mV     6.10 mV      12.75 mV     24 mV
 workload
-Static drop, layout tool,      5.38 mV      12.34 mV     6.30 mV      14.50 mV     24 mV
-worst BIST march               (bank 0)     (bank 4)     (bank 0)     (bank 4)
+Static drop, layout tool,      6.18 mV      11.61 mV     7.24 mV      13.63 mV     24 mV
+worst BIST march               (bank 3)     (bank 7)     (bank 3)     (bank 7)
 ============================== ============ ============ ============ ============ ========
 
-The worst current density of the sign-off workload is 30.0% of the allowed
-current (70% of the DC limit) at 85 MHz and 33.1% at 100 MHz, both on the
-Metal1 pins of cells; every via and strap is below 8% at 85 MHz and below
-9% at 100 MHz. Under the marches the worst item of the grid is on Metal5
-(bank 2): 8.8% at 85 MHz and 10.4% at 100 MHz. The worst pad current is
-13.7 mA at 85 MHz and 16.0 mA at 100 MHz (bank 2's march), against the 31 mA
-a pad for which the grid was sized. The 100 MHz grade therefore keeps both
-grid limits with the margin of the 85 MHz grade.
+The worst current density of the sign-off workload is 52.6% of the allowed
+current (70% of the DC limit) at 85 MHz and 61.7% at 100 MHz, both on one
+Metal1 pin of a cell beside bank 1's read registers (VSS at 1112.9, 1580.0);
+every via and strap is below 2% in that workload. Under the marches the
+worst item of the grid is on Metal5 (bank 2): 8.9% at 85 MHz and 10.4% at
+100 MHz. The worst pad current is 13.9 mA at 85 MHz and 16.3 mA at 100 MHz
+(bank 2's march), against the 31 mA a pad for which the grid was sized. The
+100 MHz grade therefore keeps both grid limits.
 
-The release runs of commit 24778e6, signoff-release-85-1 and
-signoff-release-100-1, built the same layout and repeated every figure of
-this section in their own checks.
+The layout of release 1.1 (commit 24778e6) drew 83.0 and 95.8 mW, with 30.0%
+and 33.1% of the allowed current at worst (signoff-release-85-1 and
+signoff-release-100-1).

@@ -525,6 +525,11 @@ The proof also missed its time in both release runs of release 1.1
 second with nothing else on the machine while its mutants ran: both caught
 27 of 30 over all modules. A quiet machine therefore does not assure that
 the mutant is set aside, and the margin over the bar is one mutant.
+The whole runs of the row-per-cycle tile former, signoff-whole-100-2 and
+signoff-whole-85-2 (commit 4056813), also caught 27 of 30 over all modules,
+with the same three survivors (draws 2, 12 and 29), and 19 of 20 in control
+logic. The control survivor is the ring writer loading the strip number at
+every cycle (header_strip_every_cycle below).
 
 One control mutant (the strip writer's idle flag with its line term stuck)
 stalls BIST in its drain. The bist run then takes the aimed start for the

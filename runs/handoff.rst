@@ -103,3 +103,39 @@ the layout's delays, which do not depend on the grade. The commit has
 since passed the release runs of both levels (signoff-release-100-1 and
 signoff-release-85-1, runs/signoff.rst), whose GDS has the sum above, so
 these are the hand-off views of release 1.1 at both grades.
+
+Commit 4056813, the row-per-cycle tile former (run handoff-4056813)
+-------------------------------------------------------------------
+
+``make handoff`` with the flow's pinned thread counts in the clone of
+commit 4056813 that signoff-whole-100-2 built, at 23:31 on 2026-12-23,
+beside the command of signoff-whole-85-2. The GDS is the one that both
+whole runs judged (SHA256 e13fb100...). The constraint views are the same
+files as those of release 1.1, since the constraints did not change. The
+abstract has the same sum as that of release 1.1, because the pins and
+the outline did not change either.
+
+.. code-block:: text
+
+   e13fb1000ede8a8dae2ba9bc94649969356b9e587eb7faae2ad261cdf31b9e33  tbuf_chip.gds
+   fa8f4624ee47bfc1f57da89395341737c750b050084bfb5932a3411afd91b858  tbuf_chip.lef
+   32330fe651a23dccba67542cd73419a6f8fb4e651c4095ea797bc6d5f271155b  tbuf_chip.v
+   3af2b219c07144498735ac5a4b78d9e5005182473126c0d4fb0626324e38c987  tbuf_chip_pg.v
+   8a9d89c4577accbbab707f2eea42730c01f0c3b894c00c6fbca470af3ac514d8  tbuf_chip_slow_1p08V_125C.lib
+   9b1e3a018479d5ada6d44db745a51eb1bb3b0512d241bcc8fea52c1bfb3a1c52  tbuf_chip_slow_1p08V_125C.spef
+   31d283b5247e022d3c29179d636ee1dd8003319052065768d29c8a3d984a0d16  tbuf_chip_typ_1p20V_25C.lib
+   3c15887326141715a06c8442198efa2f52ed7094141ac658d72e3f14ed412fba  tbuf_chip_typ_1p20V_25C.spef
+   1f096e63afef39bc19159a3b05b4ca1d45400bbc1e8ec7685a6a98ce4ad695fe  tbuf_chip_fast_1p32V_m40C.lib
+   6a6d4aefc0be3fab6591e2c431ed189d78b4d18304942ec09c091116998f89b1  tbuf_chip_fast_1p32V_m40C.spef
+   e03ef17732d495d0523c9ed94a1b3638c1368ce324e281cbe248166666078898  tbuf_chip_func.sdc
+   855616aa8f5f028cf82b40dd41c66e115671fe1c4272a1e4d58f8d4504951bf6  tbuf_chip_func_100.sdc
+   daf8a6df9bf10bb616481eef5e9eb86a68d30838058fe1b023978247a7d7e5bf  tbuf_chip_bist.sdc
+   b94d593a3237bbe13799290ea1a658f24799f70ec3c2d870ebc5d926c05c4c12  tbuf_chip_bist_100.sdc
+   5308cf4df3b8d88224da71353b81c412180133ffe3a30ff7a947d1b0b42f153d  tbuf_chip_shift.sdc
+   5308cf4df3b8d88224da71353b81c412180133ffe3a30ff7a947d1b0b42f153d  tbuf_chip_shift_100.sdc
+
+As for release 1.1, the Liberty and parasitics views carry the functional
+constraints at 100 MHz; the handoff logs read a worst setup slack of
++0.212 ns at the slow corner and a worst hold slack of +0.082 ns at the fast
+one, from the platform's extraction. The commit has no release run, so these
+views are not those of a release.

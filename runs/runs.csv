@@ -63,3 +63,9 @@ handoff-24778e6,2026-12-23,24778e6,handoff,,,,,,,,"make handoff from a fresh clo
 signoff-release-100-1,2026-12-23,24778e6,signoff,0.255,,0.029,0,0,788700,23697,"make signoff LEVEL=tbuf100 with --release from a fresh clone: SIGNOFF PASS, 30 checks passed, record 21 of 21 within bounds; mutants 27 of 30 and 18 of 20; 2 h 40 min, 36.8 GB peak; own checks 7 of 7 at 100 MHz, reset X-check passed"
 signoff-release-85-1,2026-12-23,24778e6,signoff,2.005,,0.029,0,0,788700,23697,"make signoff (level tbuf) with --release from a fresh clone, alone: SIGNOFF PASS, 30 checks passed, record 21 of 21 within bounds; DEF 457c6cf6..., GDS 9917e623... as in signoff-release-100-1; mutants 27 of 30 and 18 of 20; command 7986 s, 2 h 50 min in all, 38.1 GB peak; own checks 7 of 7 at 85 MHz, reset X-check passed"
 signoff-extra-3,2026-12-23,24778e6,signoff,,,,,0,,,"signoff_extra --only drc on the build of 24778e6 (GDS 9917e623..., that of both release runs of release 1.1), 8 cores, alone after the first 25 min: PASS drc 3 of 3 items, 863 rules (main, density and 272 extra) in 10385 s, 2 h 55 min with the GDS hold of 47 min; every extra part 0 markers (longest 2 h 8 min); main rules front 0, wells 0, back 886 Pad.fR (not counted); density 0; peak 21.5 GB"
+ci-4056813,2026-12-23,4056813,ci,,,,,,,,"HOME=/tmp/emptyhome bash .ci/run from a fresh clone, beside a whole run: 13 of 13 steps in 8 min 54 s; the bench list includes run rate"
+bench-rate-24778e6,2026-12-23,fb3a123,bench,,,,24068,,,,"bench run rate on the RTL of 24778e6 (tile former at 64 cycles a tile): OVERFLOW 18492 after six 12-line frames and 24068 after every group at 11.75 ns, 13852 and 16910 at 10.0 ns; 3211 or 3212 errors in each configuration"
+bench-rate-4056813,2026-12-23,4056813,bench,,,,0,,,,"bench run rate on the row-per-cycle tile former: OVERFLOW 0 after every group at 11.75, 10.0 and 12.5 ns and at READ_TILES 4 and 2; listed miss rate_line: twelve one-line frames of 1024 noise pixels give 3828 at 11.75 ns and 2085 at 10.0 ns"
+signoff-whole-100-2,2026-12-23,4056813,signoff,0.177,,0.055,0,0,854020,28510,"make signoff LEVEL=tbuf100 with --record from a fresh clone, with the row-per-cycle tile former: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 1 h 31 min in all; mutants 27 of 30 and 19 of 20; own checks 7 of 7 at 100 MHz, reset X-check passed; power 95.25 mW; DEF SHA256 98ffcfd5..., GDS e13fb100..."
+handoff-4056813,2026-12-23,4056813,handoff,,,,,,,,"make handoff in the clone of signoff-whole-100-2: 16 views in 17 s, GDS e13fb100... as judged by both whole runs; LEF and constraints equal to those of release 1.1"
+signoff-whole-85-2,2026-12-24,4056813,signoff,1.927,,0.055,0,0,854020,28510,"make signoff (level tbuf) with --record on the build of signoff-whole-100-2: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 1 h 16 min; mutants 27 of 30 and 19 of 20; own checks 7 of 7 at 85 MHz, reset X-check passed; power 82.12 mW; tbuf figures written to runs/signoff.csv"

@@ -9,7 +9,9 @@ signoff-extra-2, which found no marker). The runs of release 1.1 on main's
 layout follow: the whole runs with ``--record`` at both levels
 (signoff-whole-100-1, signoff-whole-85-1), the release runs of commit
 24778e6 (signoff-release-100-1, signoff-release-85-1) and the kit's extra
-rules on that build (signoff-extra-3). The first was a whole run on the route-slew-margin layout (flow scripts of commit
+rules on that build (signoff-extra-3). Last come the sensor rate runs that
+led to the row-per-cycle tile former and the whole runs of its layout at both
+levels (signoff-whole-100-2, signoff-whole-85-2). The first was a whole run on the route-slew-margin layout (flow scripts of commit
 0f9235b, configuration of commit 2a56ecd), in the background with 12 cores.
 The second judged every check but the decks on the layout that the flow
 built again with synchronizer-aware stitching (commit 76e7649), with
@@ -701,3 +703,132 @@ bond pads, pad ring cells and pad fillers are the kit's black boxes, checked
 around and not inside. The longest part, extra0, took 2 h 8 min. The
 machine's use, sampled once a minute, peaked at 21.5 GB at 06:07, with
 five decks running side by side.
+
+Sensor rate with partial strips and narrow lines
+------------------------------------------------
+
+At the full sensor rate (one pixel per 12.5 ns pclk, one pclk of blanking
+between lines and between frames) the chip of release 1.1 lost FIFO entries
+whenever a frame ended in a partial strip or its lines were narrower than a
+tile or not a multiple of eight pixels. The tile former spent 64 clk cycles
+on every tile, since it passed rows beyond the line count and words beyond a
+line's width on to the compressor as zero pixels, one per cycle. A partial
+strip of n lines arrives in n line times, and a strip of short lines in fewer
+than 64 clk cycles a tile, so the next strip found its buffer still being read
+and the writer stopped taking entries.
+
+The testbench run rate (commit fb3a123) sends those frames with the strip
+hold off. On the RTL of 24778e6 it failed with 3211 or 3212 errors in each
+configuration. After the tile former was changed to hand the compressor a
+tile row per cycle, with the compressor predicting the eight pixels of a row
+side by side (commit 2310be0), the same run passed:
+
+============================================== =============== ===============
+OVERFLOW, cumulative                           24778e6         4056813
+============================================== =============== ===============
+six 12-line frames of 1024 pixels, 11.75 ns    18492           0
+six 12-line frames of 1024 pixels, 10.0 ns     13852           0
+after 16-line frames of 1 to 25 pixels, 11.75  20603           0
+after the 100-line frame, 11.75 ns             24068           0
+after the 100-line frame, 10.0 ns              16910           0
+same at READ_TILES = 2, 11.75 and 10.0 ns      23995 and 16921 0 and 0
+============================================== =============== ===============
+
+The run also passed at 12.5 ns, with clk at the frequency of sen_pclk. A
+tile now costs 8 cycles in the tile former, and the ring writer sets the pace
+at about 12 cycles a raw tile. That is not enough for a run of one-line
+frames of noise, whose raw tiles hold eight words for eight pixels. The
+testbench run rate_line (commit 4056813) is kept as a listed miss: twelve
+one-line frames of 1024 noise pixels give OVERFLOW 3828 at 11.75 ns and 2085
+at 10.0 ns. A probe of the same frames with blanking between them lost none
+with 400 pclk of blanking at 11.75 ns (318 entries with 350) and none with
+200 at 10.0 ns (321 with 150). Frames of two lines lost none.
+
+The change adds seven predictors to the compressor. Synthesis gave 26,972
+logic cells against 22,236 before, and the routed layout at 100 MHz closed
+with +0.177 ns of setup slack against +0.255 ns.
+
+Whole run at 100 MHz on the row-per-cycle tile former
+------------------------------------------------------
+
+Run signoff-whole-100-2: a fresh clone of commit 4056813 with an empty build
+folder, ``make signoff LEVEL=tbuf100 SIGNOFF_FLAGS=--record``, 8 cores,
+started at 21:39:12 on 2026-12-23, beside CI for its first 9 minutes. The
+flow built the routed database (DEF SHA256 98ffcfd5...) and the GDS (SHA256
+e13fb100...) in 6 minutes, the same files as a build of the same RTL in the
+working tree. The command ended at 22:57 with::
+
+  PASS  mutants      2 of 2 items passed, 2327 s
+        note: survivor 2 (all): rtl/tbuf_compressor.sv:296: u_core.u_compressor.complete is never reset
+        note: survivor 12 (all): rtl/tbuf_sync.sv:15: u_core.u_pixel_fifo.g_read_pointer_sync[0].u_sync.sync_stage is never reset
+        note: survivor 29 (all): rtl/tbuf_compressor.sv:331: u_core.u_compressor.output_words is never reset
+        note: survivor 107 (control): rtl/tbuf_ring_writer.sv:138: u_core.u_ring_writer.take_header stuck at 1 as the condition of 'if (take_header) begin', in the logic of u_core.u_ring_writer.strip
+  PASS  drc          3 of 3 items passed, 4251 s
+  PASS  lvs          26 of 26 items passed, 4301 s
+  figures: ... synth_cells=28510 ... cell_area_um2=8.5402e+05 wire_length_um=3.9423e+06 power_mw=95.253 period_ns=10 setup_slack_ns=0.17725 hold_slack_ns=0.055348 timed_endpoints=74923 ...
+  SIGNOFF PASS tbuf100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check wrote 19 figures to runs/signoff.csv. The mutant draw
+caught 27 of 30 over the whole design and 19 of 20 in control logic; the
+surviving control mutant is the one that the hand-made mutant
+header_strip_every_cycle stands for. Coverage reached 99.5% of lines (1003 of 1008) and 99.1% of
+branches (422 of 426). The size check counted 26,972 cells, buffers and ties
+aside. The main and density rules (591 rules) found no counted marker. The
+whole make ended at 23:10:03, 1 h 31 min after it began: 6 minutes of build,
+1 h 18 min in the command and 13 minutes of own checks, about half the time
+of signoff-whole-100-1.
+
+The project's own checks passed 7 of 7 at 100 MHz:
+
+================================= ==============================================
+Check                             Result
+================================= ==============================================
+Floorplan and pad table           42609 nets routed on Metal1 to Metal5, 69
+                                  pads in order
+Scan shift                        8 chains of 1042 and 1043 flops, 0 wrong bits
+                                  in both simulators
+BIST on the netlist at 10 ns      BIST_FAIL 0000 after 225680 cycles, 0200 with
+                                  macro 9 stuck
+Current density at 1.25 x peak    61.7% of the bar at worst (33.1% before), a
+                                  Metal1 cell pin of VSS at (1112.9, 1580.0);
+                                  every via and grid layer under 2%
+Static drop at 1.25 x peak        3.875 mV (0.323%) VDD, 4.988 mV (0.416%) VSS
+Grid under BIST                   45 of 45
+================================= ==============================================
+
+The four-state reset check passed. Power in the workload window is 95.25 mW
+(95.79 mW before), static drop at the peak 3.10 and 3.99 mV.
+
+Whole run at 85 MHz on the row-per-cycle tile former
+-----------------------------------------------------
+
+Run signoff-whole-85-2: ``make signoff SIGNOFF_DIR=build/signoff-run85
+SIGNOFF_FLAGS=--record`` in the clone of signoff-whole-100-2, on its build
+(commit 4056813, DEF SHA256 98ffcfd5..., GDS e13fb100...), started at
+23:03:33 on 2026-12-23 during that run's own checks and, from 23:31, beside
+the hand-off build (runs/handoff.rst). The command ended at 00:11 with::
+
+  PASS  mutants      2 of 2 items passed, 2273 s
+        note: survivor 2 (all): rtl/tbuf_compressor.sv:296: u_core.u_compressor.complete is never reset
+        note: survivor 12 (all): rtl/tbuf_sync.sv:15: u_core.u_pixel_fifo.g_read_pointer_sync[0].u_sync.sync_stage is never reset
+        note: survivor 29 (all): rtl/tbuf_compressor.sv:331: u_core.u_compressor.output_words is never reset
+        note: survivor 107 (control): rtl/tbuf_ring_writer.sv:138: u_core.u_ring_writer.take_header stuck at 1 ...
+  figures: ... synth_cells=28510 ... power_mw=82.116 period_ns=11.75 setup_slack_ns=1.9272 hold_slack_ns=0.055348 ...
+  SIGNOFF PASS tbuf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check wrote the 19 figures of level tbuf to runs/signoff.csv.
+The mutant draw, coverage, cell count and decks gave the figures of
+signoff-whole-100-2: 27 of 30 and 19 of 20, 99.5% of lines and 99.1% of
+branches, 26,972 cells, no counted marker in 591 rules, LVS clean. Power in
+the workload window is 82.12 mW (83.0 mW before) and the static drop at the
+peak 2.69 and 3.48 mV. The make ended at 00:19:17 (1 h 16 min).
+
+The project's own checks passed 7 of 7 at 85 MHz: the same floorplan, pad
+table and scan chains as at 100 MHz (0 wrong bits in both simulators),
+BIST_FAIL 0000 at 11.75 ns and 0200 with macro 9 stuck, current density at
+1.25 times the peak 52.6% of the bar at worst (30.0% before) on the same
+Metal1 cell pin of VSS, static drop at 1.25 times the peak 3.36 and 4.35 mV
+(0.28% and 0.36%), and the grid under every march 45 of 45, worst on Metal5
+under bank 2 (8.9%). The four-state reset check passed.
+
+With signoff-whole-100-2, commit 4056813 is signed off at both levels.
