@@ -36,8 +36,10 @@ Die side                        4150 um        core + 2 x offset, rounded up
 The core edge lies on a multiple of 3.36 um, the common multiple of the site
 width (0.48 um) and the horizontal track pitch (0.42 um), so rows and tracks
 start in step. The placed chip measured 0.677 mm2 of cells (22,600 cells of
-synthesis plus scan, repair and tie buffers), which gives 50.8%. The floorplan
-check accepts 52% plus or minus 4 points. At RTL freeze, take the cell area
+synthesis plus scan, repair and tie buffers), which gave 50.8% at the freeze.
+The row-per-cycle compressor of commit 4056813 brings the routed layout to
+0.854 mm2 of cells and 52.4%. The floorplan check accepts 52% plus or minus 4
+points. At RTL freeze, take the cell area
 of the placed design, divide macros plus cells by 0.52, and set the die to the
 square root plus twice the core offset.
 
