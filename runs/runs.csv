@@ -69,3 +69,4 @@ bench-rate-4056813,2026-12-23,4056813,bench,,,,0,,,,"bench run rate on the row-p
 signoff-whole-100-2,2026-12-23,4056813,signoff,0.177,,0.055,0,0,854020,28510,"make signoff LEVEL=tbuf100 with --record from a fresh clone, with the row-per-cycle tile former: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 1 h 31 min in all; mutants 27 of 30 and 19 of 20; own checks 7 of 7 at 100 MHz, reset X-check passed; power 95.25 mW; DEF SHA256 98ffcfd5..., GDS e13fb100..."
 handoff-4056813,2026-12-23,4056813,handoff,,,,,,,,"make handoff in the clone of signoff-whole-100-2: 16 views in 17 s, GDS e13fb100... as judged by both whole runs; LEF and constraints equal to those of release 1.1"
 signoff-whole-85-2,2026-12-24,4056813,signoff,1.927,,0.055,0,0,854020,28510,"make signoff (level tbuf) with --record on the build of signoff-whole-100-2: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 1 h 16 min; mutants 27 of 30 and 19 of 20; own checks 7 of 7 at 85 MHz, reset X-check passed; power 82.12 mW; tbuf figures written to runs/signoff.csv"
+ci-cc62eee,2026-12-24,cc62eee,ci,,,,,,,,"HOME=/tmp/emptyhome bash .ci/run from a fresh clone of the commit that records both whole runs of 4056813: 13 of 13 steps in 9 min 6 s"
