@@ -12,7 +12,7 @@ module tbuf_compressor (
   input  logic [7:0]  row_tile_count,
   input  logic        row_tile_last,
   output logic        tile_taken,
-  output logic        output_busy,
+  output logic        output_clears,
   output logic        tile_valid,
   input  logic        tile_ready,
   output logic [3:0]  tile_planes,
@@ -24,6 +24,8 @@ module tbuf_compressor (
   output logic        word_valid,
   input  logic        word_ready,
   output logic [63:0] word,
+  input  logic [3:0]  queue_room,
+  input  logic        entry_room,
   output logic        idle
 );
 
@@ -282,16 +284,30 @@ module tbuf_compressor (
     end
   end
 
-  // Hand a complete tile to the output buffer once that is free
-  logic tile_valid_next;
-  logic word_valid_next;
-  logic word_take;
+  // Hand a complete tile to the output buffer once that is free, or in the
+  // cycle in which its last word or, for a tile without words, its header
+  // is taken
+  logic [3:0] words_left;
+  logic       tile_valid_next;
+  logic       word_valid_next;
+  logic       header_take;
+  logic       word_take;
+  logic       finishing;
 
   assign busy        = tile_valid || word_valid;
-  assign copy        = complete && !busy;
+  assign header_take = tile_valid && tile_ready;
   assign word_take   = word_valid && word_ready;
+  assign finishing   = tile_valid ? header_take && (words_left == 4'd0
+                                                  || (words_left == 4'd1 && word_take))
+                                  : word_take && words_left == 4'd1;
+  assign copy        = complete && (!busy || finishing);
   assign tile_taken  = copy;
-  assign output_busy = busy;
+
+  // The buffer is empty within seven cycles whatever the banks do: each
+  // transfer left finds room in the writer, which takes the header beside
+  // the first word
+  assign output_clears = !busy || ((!tile_valid || entry_room) && words_left <= queue_room
+                                   && words_left != 4'd8);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -308,7 +324,6 @@ module tbuf_compressor (
   logic             output_clock;
   logic [7:0][63:1] loaded_words;
   logic [7:0][63:1] output_words;
-  logic [3:0]       words_left;
 
   always_comb begin
     for (int plane = 0; plane < 8; plane++) begin
@@ -338,17 +353,13 @@ module tbuf_compressor (
 
   assign word = {output_words[0], 1'b0};
 
-  // Send the header, then the words
+  // Send the header beside the first word
   always_comb begin
-    tile_valid_next = tile_valid;
-    word_valid_next = word_valid;
+    tile_valid_next = tile_valid && !header_take;
+    word_valid_next = word_valid && !(word_take && words_left == 4'd1);
     if (copy) begin
       tile_valid_next = 1'b1;
-    end else if (tile_valid && tile_ready) begin
-      tile_valid_next = 1'b0;
-      word_valid_next = words_left != 4'd0;
-    end else if (word_take) begin
-      word_valid_next = words_left != 4'd1;
+      word_valid_next = planes != 4'd0;
     end
   end
 

@@ -219,7 +219,7 @@ module tbuf_core #(
   logic [7:0]  row_tile_count;
   logic        row_tile_last;
   logic        tile_taken;
-  logic        output_busy;
+  logic        output_clears;
   logic        tile_former_idle;
 
   tbuf_tile_former u_tile_former (
@@ -243,7 +243,7 @@ module tbuf_core #(
     .tile_count       (row_tile_count),
     .tile_last        (row_tile_last),
     .tile_taken       (tile_taken),
-    .output_busy      (output_busy),
+    .output_clears    (output_clears),
     .idle             (tile_former_idle)
   );
 
@@ -258,6 +258,8 @@ module tbuf_core #(
   logic        word_valid;
   logic        word_ready;
   logic [63:0] word;
+  logic [3:0]  queue_room;
+  logic        entry_room;
   logic        compressor_idle;
 
   tbuf_compressor u_compressor (
@@ -272,7 +274,7 @@ module tbuf_core #(
     .row_tile_count (row_tile_count),
     .row_tile_last  (row_tile_last),
     .tile_taken     (tile_taken),
-    .output_busy    (output_busy),
+    .output_clears  (output_clears),
     .tile_valid   (tile_valid),
     .tile_ready   (tile_ready),
     .tile_planes  (tile_planes),
@@ -284,6 +286,8 @@ module tbuf_core #(
     .word_valid   (word_valid),
     .word_ready   (word_ready),
     .word         (word),
+    .queue_room   (queue_room),
+    .entry_room   (entry_room),
     .idle         (compressor_idle)
   );
 
@@ -320,6 +324,8 @@ module tbuf_core #(
     .word_valid    (word_valid),
     .word_ready    (word_ready),
     .word          (word),
+    .queue_room    (queue_room),
+    .entry_room    (entry_room),
     .write_valid   (write_valid),
     .write_ready   (write_ready),
     .write_address (write_address),

@@ -15,6 +15,8 @@ module tbuf_ring_writer (
   input  logic        word_valid,
   output logic        word_ready,
   input  logic [63:0] word,
+  output logic [3:0]  queue_room,
+  output logic        entry_room,
   output logic        write_valid,
   input  logic        write_ready,
   output logic [13:0] write_address,
@@ -33,28 +35,33 @@ module tbuf_ring_writer (
   output logic        idle
 );
 
-  typedef enum logic [1:0] {
-    HEADER,
-    WORDS,
-    ENTRY
-  } state_t;
+  // A tile whose directory entry waits for its words to reach the banks
+  typedef struct packed {
+    logic [7:0]  strip;
+    logic [6:0]  tile;
+    logic [7:0]  pixel0;
+    logic [3:0]  planes;
+    logic [15:0] start;
+    logic [5:0]  finish;
+    logic [7:0]  count;
+    logic        last;
+  } pending_t;
 
-  state_t           state;
   logic [3:0]       header_words;
-  logic [3:0]       words_left;
-  logic [3:0]       planes;
-  logic [7:0]       pixel0;
-  logic [6:0]       tile;
-  logic [7:0]       strip;
-  logic [7:0]       count;
-  logic             last;
-  logic [15:0]      start;
+  logic [3:0]       expected;
   logic [15:0]      pointer;
   logic [13:0]      written;
-  logic [3:0][63:0] queue;
-  logic [1:0]       queue_head;
-  logic [1:0]       queue_tail;
-  logic [2:0]       queue_count;
+  logic [7:0][63:0] queue;
+  logic [2:0]       queue_head;
+  logic [2:0]       queue_tail;
+  logic [3:0]       queue_count;
+  logic [1:0]       pending_count;
+  logic             pending_head;
+  logic             pending_tail;
+  pending_t         head;
+  logic [5:0]       head_distance;
+  logic [7:0]       done_strip;
+  logic [7:0]       done_count;
   logic             take_header;
   logic             push;
   logic             pop;
@@ -62,92 +69,59 @@ module tbuf_ring_writer (
   // Store eight words for a raw tile (9 planes)
   assign header_words = tile_planes[3] ? 4'd8 : {1'b0, tile_planes[2:0]};
 
-  // Take headers and words, hand words to the banks
-  assign tile_ready  = (state == HEADER);
+  // Take a header once the last tile's words are all queued and an entry
+  // slot is free; take each word beside or after its header
+  assign tile_ready  = (expected == 4'd0) && (pending_count != 2'd2);
   assign take_header = tile_valid && tile_ready;
-  assign word_ready  = (state == WORDS) && (queue_count != 3'd4);
+  assign word_ready  = (queue_count != 4'd8) && (expected != 4'd0 || take_header);
   assign push        = word_valid && word_ready;
-  assign write_valid = (queue_count != 3'd0);
+  assign write_valid = (queue_count != 4'd0);
   assign pop         = write_valid && write_ready;
 
-  // Sequence the tiles
+  // Tell the compressor how much it can hand over without waiting
+  assign queue_room = 4'd8 - queue_count;
+  assign entry_room = (pending_count != 2'd2);
+
+  // Count the words queued, written and still to come for the current tile
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      state       <= HEADER;
+      expected    <= '0;
       pointer     <= '0;
       written     <= '0;
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
-      strip_done  <= 1'b0;
-      last_strip  <= '0;
-      strip_valid <= 1'b0;
     end else if (restart) begin
-      state       <= HEADER;
+      expected    <= '0;
       pointer     <= '0;
       written     <= '0;
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
-      strip_done  <= 1'b0;
-      last_strip  <= '0;
-      strip_valid <= 1'b0;
     end else begin
-      strip_done <= 1'b0;
-
-      case (state)
-        HEADER: begin
-          if (tile_valid) begin
-            state <= (header_words == 4'd0) ? ENTRY : WORDS;
-          end
-        end
-        WORDS: begin
-          if (push && (words_left == 4'd1)) begin
-            state <= ENTRY;
-          end
-        end
-        default: begin
-          if (entry_grant) begin
-            state      <= HEADER;
-            strip_done <= last;
-            if (last) begin
-              last_strip  <= strip;
-              strip_valid <= 1'b1;
-            end
-          end
-        end
-      endcase
+      if (take_header) begin
+        expected <= header_words - 4'(push);
+      end else if (push) begin
+        expected <= expected - 4'd1;
+      end
 
       // Assign ring pointers as words are taken
       if (push) begin
         pointer    <= pointer + 16'd1;
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 3'd1;
       end
 
       if (pop) begin
         written    <= written + 14'd1;
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 3'd1;
       end
 
-      queue_count <= queue_count + 3'(push) - 3'(pop);
+      queue_count <= queue_count + 4'(push) - 4'(pop);
     end
   end
 
-  // Hold the header and queue the words
+  // Queue the words
   always_ff @(posedge clock) begin
-    if (take_header) begin
-      planes     <= tile_planes;
-      pixel0     <= tile_pixel0;
-      tile       <= tile_index;
-      strip      <= tile_strip;
-      count      <= tile_count;
-      last       <= tile_last;
-      start      <= pointer;
-      words_left <= header_words;
-    end else if (push) begin
-      words_left <= words_left - 4'd1;
-    end
-
     if (push) begin
       queue[queue_tail] <= word;
     end
@@ -157,15 +131,69 @@ module tbuf_ring_writer (
   assign write_data    = queue[queue_head];
   assign write_pointer = pointer;
 
-  // Write the entry once the tile's last word has left the queue
-  assign entry_write = (state == ENTRY) && (queue_count == 3'd0);
-  assign entry_index = {strip[4:0], tile};
-  assign entry       = {1'b1, strip[7:5], pixel0, planes, start};
+  // Hold up to two tiles' entries, the oldest first
+  logic [1:0] pending_write;
 
-  assign done_slot  = strip[4:0];
-  assign done_tag   = strip[7:5];
-  assign done_tiles = count;
+  assign pending_tail  = pending_head ^ (pending_count == 2'd1);
+  assign pending_write = take_header ? (2'b01 << pending_tail) : 2'b00;
 
-  assign idle = (state == HEADER);
+  pending_t   slots [2];
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_pending
+    always_ff @(posedge clock) begin
+      if (pending_write[slot]) begin
+        slots[slot] <= '{strip: tile_strip, tile: tile_index, pixel0: tile_pixel0,
+                         planes: tile_planes, start: pointer,
+                         finish: pointer[5:0] + 6'(header_words), count: tile_count,
+                         last: tile_last};
+      end
+    end
+  end
+
+  assign head = slots[pending_head];
+
+  // Write the oldest entry once its last word has left the queue
+  assign head_distance = written[5:0] - head.finish;
+  assign entry_write   = (pending_count != 2'd0) && !head_distance[5];
+  assign entry_index   = {head.strip[4:0], head.tile};
+  assign entry         = {1'b1, head.strip[7:5], head.pixel0, head.planes, head.start};
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_head  <= 1'b0;
+      pending_count <= '0;
+      strip_done    <= 1'b0;
+      done_strip    <= '0;
+      done_count    <= '0;
+      last_strip    <= '0;
+      strip_valid   <= 1'b0;
+    end else if (restart) begin
+      pending_head  <= 1'b0;
+      pending_count <= '0;
+      strip_done    <= 1'b0;
+      done_strip    <= '0;
+      done_count    <= '0;
+      last_strip    <= '0;
+      strip_valid   <= 1'b0;
+    end else begin
+      strip_done    <= entry_grant && head.last;
+      pending_count <= pending_count + 2'(take_header) - 2'(entry_grant);
+      if (entry_grant) begin
+        pending_head <= !pending_head;
+        done_strip   <= head.strip;
+        done_count   <= head.count;
+        if (head.last) begin
+          last_strip  <= head.strip;
+          strip_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign done_slot  = done_strip[4:0];
+  assign done_tag   = done_strip[7:5];
+  assign done_tiles = done_count;
+
+  assign idle = (pending_count == 2'd0) && (expected == 4'd0);
 
 endmodule

@@ -21,7 +21,7 @@ module tbuf_tile_former (
   output logic [7:0]       tile_count,
   output logic             tile_last,
   input  logic             tile_taken,
-  input  logic             output_busy,
+  input  logic             output_clears,
   output logic             idle
 );
 
@@ -66,13 +66,14 @@ module tbuf_tile_former (
     end
   end
 
-  // Start a tile only when the compressor will have room for its rows. With
-  // one tile outstanding and the output stage empty, that tile is handed on
-  // as soon as it is complete, before the new tile's first row arrives.
+  // Start a tile only when the compressor will have room for its rows. Its
+  // first row reaches the compressor's row registers six cycles after the
+  // start. A tile outstanding then is complete by that cycle, and is handed
+  // on by it when the output stage clears within seven cycles.
   logic [1:0] outstanding;
   logic       start_allowed;
 
-  assign start_allowed = outstanding == 2'd0 || (outstanding == 2'd1 && !output_busy);
+  assign start_allowed = outstanding == 2'd0 || (outstanding == 2'd1 && output_clears);
 
   // Issue one row read per cycle, the eight rows of a tile back to back
   row_t address_row;
