@@ -234,7 +234,6 @@ module tbuf_tb;
       "tiles":        test_tiles();
       "narrow":       test_narrow();
       "rate":         test_rate();
-      "rate_line":    test_rate_line();
       "reset_core":   test_reset_core();
       "reset_sensor": test_reset_sensor();
       "reset_ring":   test_reset_ring();

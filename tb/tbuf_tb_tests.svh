@@ -613,22 +613,15 @@
     frame(100, 1024, PAT_NOISE, 0, F_IMMEDIATE, 0);
     frame(8, 1024, PAT_NOISE, 0, F_IMMEDIATE, 0);
     rate_check(first, "a 100-line and an 8-line frame of 1024 pixels, 16 cycles of line blanking");
-
     check_strips(-1, "after the frames");
-    require(CAT_SWEEP, tiles_read, "the strips sent at full rate");
-    note($sformatf("OVERFLOW reads %0d after every frame", overflow_seen));
-  endtask
 
-  // One-line frames at full rate, which overflow the FIFO
-  task automatic test_rate_line();
-    overflow_seen = 0;
-    tiles_read = 0;
-    repeat (4) @(posedge ring_clk);
-    strip_hold = 0;
+    // Send one-line frames, whose raw tiles each cost the ring writer a
+    // header, eight words and a directory entry
     sensor_blank = 1;
     rate_frames(12, 1, 1024, "twelve 1-line frames of 1024 pixels");
-    check_strips(-1, "after the frames");
-    require(CAT_SWEEP, tiles_read, "the one-line strips");
+    check_strips(-1, "after the one-line frames");
+
+    require(CAT_SWEEP, tiles_read, "the strips sent at full rate");
     note($sformatf("OVERFLOW reads %0d after every frame", overflow_seen));
   endtask
 
