@@ -163,11 +163,13 @@ those of the design review (Findings).
        pclk of sen_lval low between lines and one of sen_fval low between
        frames (sen_fval and sen_lval rise together). Six frames of 12 lines
        of 1024 pixels end in partial strips. Six frames of 16 lines follow
-       at each width of 1, 5, 9, 17 and 25 pixels. Last, a frame of 100
+       at each width of 1, 5, 9, 17 and 25 pixels. Then a frame of 100
        lines of 1024 pixels is followed by one of 8 lines, with 16 pclk of
-       line blanking. After each group OVERFLOW must not have grown, and
-       every tile of the group's strips is read back. About 5.7 ms of
-       simulated time on a chip that keeps up.
+       line blanking. Last come twelve frames of one line of 1024 pixels.
+       Their tiles are stored raw, as eight words for eight pixels, which is
+       the heaviest load on the ring writer. After each group OVERFLOW must
+       not have grown, and every tile of the group's strips is read back.
+       About 6.6 ms of simulated time at 11.75 ns on a chip that keeps up.
      -
    * - reset_core
      - rst_n alone in mid-frame and mid-readout, asserted once while req_clk
@@ -229,15 +231,6 @@ those of the design review (Findings).
        whole as STATUS and STRIPS tell. Last comes the scan flush described
        below.
      - L3
-
-The run rate_line is a listed miss and stays out of the run list, because it
-fails. It sends twelve frames of one line of 1024 noise pixels each at the
-full rate, with one pclk of blanking, then checks OVERFLOW and reads every
-tile back. A one-line tile of noise is stored raw, as eight words for eight
-pixels, so such a frame needs about 1.5 clk cycles a pixel in the ring writer,
-and OVERFLOW reads 3828 at 11.75 ns and 2085 at 10.0 ns. Frames of two lines
-or more lose nothing (run rate). To run it after a bench build, use
-``build/bench/verilator/Vtbuf_tb +test=rate_line +period_ns=11.75``.
 
 Scan flush
 ----------
