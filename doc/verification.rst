@@ -385,33 +385,39 @@ the SRAM macro models of that file in place of the kit's (see SRAM macro
 models), and ``--only A,B`` limits it to the named runs. To run it (about 14
 minutes with 4 jobs)::
 
-   tests/mutants/mutant_bench.sh --out build/mutants-c/mb1
+   tests/mutants/mutant_bench.sh --out build/mutants-d/mb1
 
-======================================== ========== ================== ===================================
+======================================== ========== ================== =======================================
 Mutant                                   Verdict    First failing run  Comparison
-======================================== ========== ================== ===================================
-none (the RTL against itself)            equal                         build/mutants-c/mb1
-sensor_clock_inverted                    caught     strips             build/mutants-c/mb1
-collar_select_bank3                      equal                         build/mutants-c/mb1
-collar_select_bank3, with the models     caught     bist               build/mutants-b/sram_model_cases/bench
-compressor_complete_unreset              equal                         build/mutants-c/mb1
-output_words_unreset                     equal                         build/mutants-c/mb1
-read_pointer_sync_unreset                equal                         build/mutants-c/mb1
-row_valid_unreset                        equal                         build/mutants-c/mb1
-header_strip_every_cycle                 equal                         build/mutants-c/mb1
-bist_done_any_state                      caught     bist               build/mutants-b/mb91
-======================================== ========== ================== ===================================
+======================================== ========== ================== =======================================
+none (the RTL against itself)            equal                         build/mutants-d/mb1
+sensor_clock_inverted                    caught     strips             build/mutants-d/mb1
+collar_select_bank3                      equal                         build/mutants-d/mb1
+collar_select_bank3, with the models     caught     bist               build/mutants-d/sram_model_cases/bench
+compressor_complete_unreset              equal                         build/mutants-d/mb1
+output_words_unreset                     equal                         build/mutants-d/mb1
+read_pointer_sync_unreset                equal                         build/mutants-d/mb1
+row_valid_unreset                        equal                         build/mutants-d/mb1
+bank1_read_enable_high                   equal                         build/mutants-d/mb1
+bank1_read_enable_high, with the models  equal                         build/mutants-d/mb2
+bist_done_any_state                      caught     bist               build/mutants-d/mb1
+======================================== ========== ================== =======================================
 
-The rows of build/mutants-c/mb1 are from the command above with the bench of
-this page. The two rows of build/mutants-b are from the bist run
-alone, with the bench of this page, the second through
-``tests/cases/sram_models/run.sh build/mutants-b/sram_model_cases``::
+The rows of build/mutants-d/mb1 are from the command above. The rows with
+the models come from the same script with the bench's SRAM macro models, the
+first through ``tests/cases/sram_models/run.sh build/mutants-d/sram_model_cases``,
+which runs the bist run alone::
 
-   tests/mutants/mutant_bench.sh --only bist --out build/mutants-b/mb91 none bist_done_any_state
    tests/mutants/mutant_bench.sh --only bist --models tb/tbuf_sram_models.sv \
-     --expect tests/cases/sram_models/expected.txt --out build/mutants-b/sram_model_cases/bench
+     --expect tests/cases/sram_models/expected.txt --out build/mutants-d/sram_model_cases/bench
+   tests/mutants/mutant_bench.sh --models tb/tbuf_sram_models.sv \
+     --out build/mutants-d/mb2 none bank1_read_enable_high
 
-In both, the RTL against itself passed with equal pins. Equal pins under the
+The wrapper tbuf_sram_2048x64 serves all eight ring banks, so
+bank1_read_enable_high passes the bank port's INDEX into it and holds A_REN
+high in bank 1 alone, the one instance that the analysis mutates.
+
+In each, the RTL against itself passed with equal pins. Equal pins under the
 bench's stimulus are not a proof, and no formal check of the whole chip
 against these mutants was made. ``tests/cases/mutants/run.sh`` shows the
 script refusing a wrong claim (sensor_clock_inverted expected equal), and the
@@ -528,8 +534,10 @@ the mutant is set aside, and the margin over the bar is one mutant.
 The whole runs of the row-per-cycle tile former, signoff-whole-100-2 and
 signoff-whole-85-2 (commit 4056813), also caught 27 of 30 over all modules,
 with the same three survivors (draws 2, 12 and 29), and 19 of 20 in control
-logic. The control survivor is the ring writer loading the strip number at
-every cycle (header_strip_every_cycle below).
+logic. The control survivor was the ring writer loading the strip number at
+every cycle, a register that the ring writer no longer has. On the RTL of
+commit c1f0e85 the analysis leaves the same three draws over all modules, and
+in control logic draw 110, which holds A_REN of the bank 1 macro at 1.
 
 One control mutant (the strip writer's idle flag with its line term stuck)
 stalls BIST in its drain. The bist run then takes the aimed start for the
@@ -540,7 +548,7 @@ start was added, the run failed after 300000 cycles.
 
 The survivors below were each rebuilt by hand as a patch in
 ``tests/mutants`` and run through every run of the bench beside the
-unchanged RTL (see Mutant comparison, build/mutants-c/mb1). In every run, each
+unchanged RTL (see Mutant comparison, build/mutants-d/mb1). In every run, each
 mutant's output pins equal those of the RTL one nanosecond after every clock
 edge, so no check at the pins can catch them with the bench's stimulus. The
 reasons are these:
@@ -573,14 +581,12 @@ Tile former row flag      In reset the flag is cleared by the first clk edge.
 without reset             Without one, a row of zeros at row index 0 precedes
                           the first tile, whose own eight rows then overwrite
                           everything that row left.
-Ring writer loads the     The compressor changes the strip number only when
-strip number every cycle  it copies a tile, which waits until the ring writer
-                          has taken the last word of the tile before. The
-                          ring writer writes that tile's entry two edges
-                          later, unless the reader holds the word's bank or
-                          the directory macro. In every run a new strip's
-                          number came at least one edge after the entry of
-                          the old strip's last tile.
+Bank 1 read enable held   With A_WEN high the kit's macro model writes the
+high (A_REN at 1)         word through to A_DOUT. The bank port registers
+                          A_DOUT at every edge but masks the register unless
+                          the access two edges before was a read, so a word
+                          written through is never passed on. In BIST the
+                          macro takes A_BIST_REN instead.
 ========================= ===================================================
 
 The compressor's output word count survives in the analysis only when it is
