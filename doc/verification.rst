@@ -382,7 +382,7 @@ never differ, and ``differ`` when the pins differ but no run fails.
 ``tests/mutants/expected.txt`` gives the expected verdict of each mutant, and
 the script fails on any other. With ``--models FILE`` the pair is built with
 the SRAM macro models of that file in place of the kit's (see SRAM macro
-models), and ``--only A,B`` limits it to the named runs. To run it (about 14
+models), and ``--only A,B`` limits it to the named runs. To run it (about 8
 minutes with 4 jobs)::
 
    tests/mutants/mutant_bench.sh --out build/mutants-d/mb1
