@@ -210,25 +210,70 @@ whatever the shape of its strip. When the last tile has been read, the buffer
 is free again.
 
 The compressor predicts the eight pixels of a row side by side from the row
-and the two rows above it, and holds the mapped residuals of one tile. A tile
-is copied from there to the output stage once the output stage is empty, and
-leaves as its header and then its words, one per cycle. The tile former
-therefore starts a tile only when no tile is outstanding in the compressor,
-or when one is and the output stage is empty, so that the outstanding tile is
-copied before the new tile's first row arrives. Tiles then follow each other
-at about 12 cycles for a raw tile (header, eight words and the directory
-entry in the ring writer), and fewer for a tile of fewer planes.
+and the two rows above it, and holds the mapped residuals of one tile. A
+complete tile is copied from there to the output stage when the output stage
+is empty, or in the cycle in which the output stage's last transfer is taken.
+The output stage presents the tile's header with its first word, then one word
+per cycle. The tile former starts a tile when no tile is outstanding in the
+compressor, or when one is and the output stage is sure to be empty within
+seven cycles (output_clears), because the new tile's first row reaches the
+compressor six cycles after the start. output_clears is high while the output
+stage is empty, and while at most seven words are left and the ring writer
+has queue room for all of them and a free entry slot for a header not yet
+taken. Tiles then follow each other at 8 cycles a tile, raw tiles included,
+as long as the banks take the ring writer's words.
 
-The sensor side keeps up with one pixel per sen_pclk cycle and one cycle of
-blanking for any clk at or above the frequency of sen_pclk, in every frame of
-two lines or more, whatever its width and height. A strip of ``n`` lines of
-``W`` pixels arrives in at least ``n * (W + 1)`` cycles, and its tiles leave
-the compressor in at most about ``1.5 * W`` cycles while the writer fills the
-other buffer. A run of one-line frames is the exception: a one-line tile of
-noise is stored raw, as eight words for eight pixels, so each such frame needs
-about ``1.5 * W`` cycles against its ``W + 2``, and the FIFO overflows unless
-the sensor leaves about ``0.45 * W`` sen_pclk cycles of blanking between
-frames at 85 MHz (``0.25 * W`` at 100 MHz).
+The sensor side has no buffer beyond the two strip buffers and the 16-entry
+FIFO, so the rate that it keeps up with depends on the shape of the strips.
+The tile former frees each strip buffer, in strip order, 8 clk cycles a tile
+after it starts that strip, raw tiles included: ``8T + 1`` cycles for a strip
+of ``T`` tiles, or ``8T + 4`` cycles from the strip's close when the tile
+former is idle. From the close of a strip, the writer takes no FIFO entry
+until the buffer of the strip before it is free. Each strip must therefore
+take about as long to arrive as the tile former needs for the strip before
+it, less the time in which the sensor fills the FIFO, or entries are lost.
+
+Every frame of 8 lines or more meets the rule at both grades, whatever its
+width and the height of its last strip, so the usual sensor formats lose
+nothing at the full rate. Narrow frames of one to five lines meet it only
+when the clk is fast enough for their width. The table gives the entries lost
+at one pixel per 12.5 ns sen_pclk cycle, with one cycle of blanking between
+lines and between frames, in runs of 200 frames of one shape (6 to 20 frames
+of 8 lines or more, and 2 of each sensor format). READ_TILES 2 and 4 lose the
+same. The figures come from run sensor_rate-3 of the sensor rate cases
+(``tests/cases/sensor_rate/run.sh``).
+
+============================================== ============== ==============
+Frames (lines x pixels)                        Lost, 85 MHz   Lost, 100 MHz
+============================================== ============== ==============
+640x480, 1024x768, 1280x720 (1024 pixels kept) none           none
+8x1, 8x640, 8x1024, 9x1024, 12x1024            none           none
+2x5 to 2x1024, 3x5, 3x9, 4x2, 6x1              none           none
+2x3, 2x4, 3x2, 4x1, 5x1                        144 to 389     none
+2x1, 2x2, 3x1                                  451 to 502     300 to 365
+1x24, 1x32, 1x40, 1x56, 1x64                   none           none
+1x100, 1x113, 1x129, 1x1000, 1x1024            none           none
+1x33, 1x81, 1x97, 1x105                        10 to 685      none
+1x8, 1x16, 1x21                                325 to 843     none
+1x25                                           855            16
+1x1, 1x2, 1x4, 1x9, 1x17                       284 to 751     266 to 396
+============================================== ============== ==============
+
+A one-line frame of ``W`` pixels arrives in ``W + 1`` sen_pclk cycles, and
+the tile former needs ``8T + 1`` clk cycles for the one before it, which is
+why 1x100 keeps up at 85 MHz and 1x97 and 1x105 do not. Strips of one or two
+tiles need a few cycles more than the rule gives, because each pays the
+handover from the writer to the tile former.
+
+The rule is not met, and entries are lost, when a strip of a few pixels
+follows a wide one, because the small strip closes long before the wide
+strip's tiles leave the tile former. Twenty frames alternating between 8
+lines of 1024 pixels and 2 lines of 8 pixels lose 8443 of 82180 entries at
+85 MHz and 7142 at 100 MHz. After an 8-line frame of 1024 pixels, the sensor
+must leave at least 939 sen_pclk cycles of blanking before a frame of 2 lines
+of 8 pixels at 85 MHz, and 795 at 100 MHz. With clk at the frequency of
+sen_pclk, twelve one-line frames of 1024 pixels lose 10 of 12300 entries,
+while 8-line frames lose none.
 
 Compression format
 ------------------
@@ -316,11 +361,14 @@ Bits    Field
 31      valid (1 when written)
 ======= ======================================================================
 
-The ring writer takes a tile's words from the compressor, assigns them
-pointers ``W, W+1, ...`` and queues them (4 words) for the banks. A word waits
-in the queue while the reader holds its bank. The directory entry is written
-only after the tile's last word has left the queue. The slot is marked
-complete, with its tile count, when the strip's last entry has been written.
+The ring writer takes a tile's header beside its first word, assigns the
+words pointers ``W, W+1, ...`` and queues them (8 words) for the banks. A word
+waits in the queue while the reader holds its bank. The directory entry of a
+tile waits in one of two entry slots and is written, in tile order, only after
+the tile's last word has left the queue. The next header is taken once every
+word of the tile before it is queued and an entry slot is free. The slot is
+marked complete, with its tile count, when the strip's last entry has been
+written.
 
 Slot table and request checks
 -----------------------------
@@ -534,13 +582,15 @@ tile count (8).
 Tile former to compressor: ``row_valid``, ``row`` (64), ``row_index`` (3),
 ``tile_last`` (last tile of the strip), ``tile`` (7), ``strip`` (8) and
 ``tile_count`` (8). Back to the tile former: ``tile_taken``, a pulse when a
-tile is copied to the output stage, and ``output_busy``.
+tile is copied to the output stage, and ``output_clears``.
 
-Compressor to ring writer, one header per tile followed by its words:
+Compressor to ring writer, one header per tile with its words:
 ``tile_valid``, ``tile_ready``, ``tile_planes`` (4, k or 9), ``tile_pixel0``
 (8), ``tile`` (7), ``strip`` (8), ``tile_last``, ``tile_count`` (8);
-``word_valid``, ``word_ready``, ``word`` (64). The words of a tile follow its
-header, and the header of the next tile waits for them.
+``word_valid``, ``word_ready``, ``word`` (64). The header of a tile with words
+is presented and taken together with its first word, and the header of the
+next tile waits for the last word. Back to the compressor: ``queue_room`` (4,
+free places in the word queue) and ``entry_room`` (an entry slot is free).
 
 Ring writer to banks (through the arbiter and crossbar): ``write_valid``,
 ``write_ready`` (low while the reader holds the bank), ``write_address`` (14),

@@ -61,11 +61,12 @@ Ring write pointer               between the words of the strips surely
 A request for a tile whose start lies more than 16352 words behind the lower
 bound of the pointer must be rejected, and one that lies within 16352 words of
 the upper bound must not be rejected for eviction. The tile former reads one
-tile row per cycle, so no strip completes sooner than 8 cycles a tile. A raw
-tile leaves the compressor every 12 cycles, and the other 4 cycles a tile
-cover the reader, which wins every bank and directory conflict with the ring
-writer. A chip slower than that fails the outcome check of the tiles that the
-model then calls readable.
+tile row per cycle, so no strip completes sooner than 8 cycles a tile. Raw
+tiles also leave the compressor 8 cycles apart while the banks take their
+words, and the other 8 cycles a tile of the bound cover the reader, which
+wins every bank and directory conflict with the ring writer. A chip slower
+than that fails the outcome check of the tiles that the model then calls
+readable.
 
 Checks in every run
 -------------------
