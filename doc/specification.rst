@@ -382,7 +382,9 @@ strip being filled and the strip being compressed are therefore never
 readable. The slot table keeps the 29 most recent completed strips, and the
 30th too except in the short window in which the last entry of one strip is
 still being written while a new strip starts, when three slots are unavailable
-at once. A tile of a kept strip is readable only while the ring still holds
+at once. When strips of one or two tiles follow each other at the full sensor
+rate, four slots can be unavailable for a few cycles, and only the 28 most
+recent completed strips are kept then. A tile of a kept strip is readable only while the ring still holds
 its words (rule 5 below). The ring holds 16 strips of 1024-pixel lines stored
 raw, so the older strips in the table can already be overwritten.
 
