@@ -77,6 +77,7 @@ compile tbuf_codec_tb
 
 cases=tests/cases/tiles
 random=$build/vectors/random_tiles
+raw=$build/vectors/raw_tiles
 vectors=$build/vectors
 
 # Gap 0 has every slot fetched ahead and 1 spaces them; early 1 lands the
@@ -88,8 +89,10 @@ run tbuf_decompressor_tb +tiles=$random +gap=0 +seed=3
 run tbuf_decompressor_tb +tiles=$random +gap=1 +errors=10 +seed=4
 run tbuf_decompressor_tb +tiles=$random +gap=0 +early=1 +seed=6
 
-# Input 1 leaves gaps between tiles; output 1 and 2 hold the ring writer's
-# side back; delay is the cycles from a start decision to its first row
+# Input 1 leaves gaps between tiles. Output 0 is a ring writer that is
+# always ready, 1 and 2 hold it back at random and report no room, and 3
+# reports the room of a queue and entry slots that are held at random.
+# Delay is the cycles from a start decision to its first row.
 run tbuf_compressor_tb +tiles=$cases +input=0 +output=0
 run tbuf_compressor_tb +tiles=$cases +input=1 +output=2 +seed=2
 run tbuf_compressor_tb +tiles=$random +input=0 +output=0
@@ -97,6 +100,9 @@ run tbuf_compressor_tb +tiles=$random +input=1 +output=1 +seed=3
 run tbuf_compressor_tb +tiles=$random +input=0 +output=2 +seed=4
 run tbuf_compressor_tb +tiles=$random +input=0 +output=0 +delay=1 +seed=5
 run tbuf_compressor_tb +tiles=$random +input=1 +output=2 +delay=8 +seed=6
+run tbuf_compressor_tb +tiles=$raw +input=0 +output=0
+run tbuf_compressor_tb +tiles=$random +input=0 +output=3 +seed=7
+run tbuf_compressor_tb +tiles=$raw +input=1 +output=3 +seed=8
 
 # Fill 1 delays strips, 2 restarts the writer at buffer 0, 3 fills both at
 # once; output 0 never fills the output stage, 1 empties it as the ring

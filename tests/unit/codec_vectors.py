@@ -79,7 +79,7 @@ def clamp_cases(pixels):
     return cases
 
 
-def write_tiles(folder, name, tiles):
+def write_tiles(folder, name, tiles, raw=False):
     """Write tiles in the format of the model's tile cases."""
     branches = set()
     counts = set()
@@ -107,7 +107,10 @@ def write_tiles(folder, name, tiles):
                  if (b, side) not in clamps]
     print(f"wrote {len(tiles)} tiles to {name}.hex, plane counts {sorted(counts)}, "
           f"branches missing {missing or 'none'}, clamps missing {unclamped or 'none'}")
-    if missing or unclamped or counts != set(range(10)):
+    if raw:
+        if counts != {9}:
+            raise SystemExit(f"raw tiles with plane counts {sorted(counts)}")
+    elif missing or unclamped or counts != set(range(10)):
         raise SystemExit("the tiles do not cover every branch, clamp and plane count")
 
 
@@ -180,6 +183,7 @@ def main():
     parser = argparse.ArgumentParser(description="write the codec unit test vectors")
     parser.add_argument("folder")
     parser.add_argument("--tiles", type=int, default=3000)
+    parser.add_argument("--raw-tiles", type=int, default=600)
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
@@ -187,6 +191,11 @@ def main():
 
     # Write the random tiles
     write_tiles(args.folder, "random_tiles", random_tiles(args.tiles, args.seed))
+
+    # Write noise tiles, every one stored raw
+    rng = random.Random(args.seed + 1)
+    noise = [(f"noise {n}", model.noise_tile(rng)) for n in range(args.raw_tiles)]
+    write_tiles(args.folder, "raw_tiles", noise, raw=True)
 
     # Write the strips for the tile former
     write_strips(args.folder, random_strips(args.seed))

@@ -10,6 +10,13 @@ module tbuf_compressor_tb;
   // tile store three cycles later, so a tile must be taken by then
   localparam int TAKE_CYCLES = 3;
 
+  // Edges after the one that sees output_clears by which the last transfer
+  // must be taken: seven cycles in all
+  localparam int CLEAR_EDGES = 6;
+
+  // Cycles a raw tile may take once raw tiles follow each other
+  localparam int RAW_CYCLES = 8;
+
   // Clock and reset
   logic clock = 1'b0;
   logic reset_n = 1'b0;
@@ -25,7 +32,7 @@ module tbuf_compressor_tb;
   logic [7:0]  row_tile_count;
   logic        row_tile_last;
   logic        tile_taken;
-  logic        output_busy;
+  logic        output_clears;
   logic        tile_valid;
   logic        tile_ready;
   logic [3:0]  tile_planes;
@@ -37,6 +44,8 @@ module tbuf_compressor_tb;
   logic        word_valid;
   logic        word_ready;
   logic [63:0] word;
+  logic [3:0]  queue_room;
+  logic        entry_room;
   logic        idle;
 
   tbuf_compressor dut (
@@ -51,7 +60,7 @@ module tbuf_compressor_tb;
     .row_tile_count (row_tile_count),
     .row_tile_last  (row_tile_last),
     .tile_taken     (tile_taken),
-    .output_busy    (output_busy),
+    .output_clears  (output_clears),
     .tile_valid     (tile_valid),
     .tile_ready     (tile_ready),
     .tile_planes    (tile_planes),
@@ -63,6 +72,8 @@ module tbuf_compressor_tb;
     .word_valid     (word_valid),
     .word_ready     (word_ready),
     .word           (word),
+    .queue_room     (queue_room),
+    .entry_room     (entry_room),
     .idle           (idle)
   );
 
@@ -94,8 +105,10 @@ module tbuf_compressor_tb;
   int     given = 0;
   int     taken = 0;
   longint last_row_edge [MAX_TILES];
+  longint close_edge [MAX_TILES];
   logic   taken_before = 1'b0;
   logic   header_before = 1'b0;
+  logic   header_take_before = 1'b0;
   int     started_strips = 0;
   int     done_strips = 0;
   longint strip_start [MAX_TILES];
@@ -104,6 +117,10 @@ module tbuf_compressor_tb;
   longint worst_excess = -1000000;
   int     worst_tiles = 0;
   longint worst_cycles = 0;
+  longint clear_edge = -1;
+  longint worst_clear = -1;
+  int     promises = 0;
+  int     steady_tiles = 0;
   int     failures = 0;
   int     checks = 0;
   int     held_cycles = 0;
@@ -112,6 +129,8 @@ module tbuf_compressor_tb;
   int     output_mode;
   int     delay = 4;
   logic   timed;
+  logic   steady;
+  int     tile_cycles;
   int     seed;
 
   // Fail with a message
@@ -122,12 +141,24 @@ module tbuf_compressor_tb;
     end
   endtask
 
+  // Return the words stored for a tile
+  function automatic int stored_words(input int tile);
+    int planes;
+    planes = int'(tile_expect[tile][523:520]);
+    return (planes == 9) ? 8 : planes;
+  endfunction
+
   // Play the tile former: start a tile only when no tile is outstanding, or
-  // one is and the output stage is empty, and pass the rows on after a delay
+  // one is and the output stage clears within seven cycles, and pass the
+  // rows on after a delay. That rule counts on the tile former's own four
+  // cycles from a start to its first row, so a shorter delay waits for an
+  // empty output stage instead.
   logic start_allowed;
   logic issue;
 
-  assign start_allowed = outstanding == 0 || (outstanding == 1 && !output_busy);
+  assign start_allowed = outstanding == 0
+                      || (outstanding == 1 && (delay >= 4 ? output_clears
+                                                          : !(tile_valid || word_valid)));
   assign issue = reset_n && issue_tile < tiles
               && (issue_row != 0 || (start_allowed && wait_left == 0));
 
@@ -165,8 +196,100 @@ module tbuf_compressor_tb;
     end
   end
 
-  assign tile_ready = sink_tile_ready;
-  assign word_ready = sink_word_ready;
+  // Play the ring writer. In mode 3 it keeps a queue of eight words that a
+  // bank drains and two entry slots that the directory frees, both held for
+  // random stretches, and takes whatever its reported room allows, as the
+  // ring writer does.
+  int     writer_queued = 0;
+  int     writer_expected = 0;
+  int     writer_pending = 0;
+  int     writer_head = 0;
+  longint writer_pushed = 0;
+  longint writer_popped = 0;
+  longint writer_finish [2];
+  logic   bank_ready = 1'b0;
+  logic   directory_ready = 1'b0;
+  int     bank_left = 0;
+  int     directory_left = 0;
+  int     bank_chance = 4;
+  int     directory_chance = 4;
+
+  always_comb begin
+    case (output_mode)
+      0: begin
+        tile_ready = 1'b1;
+        word_ready = 1'b1;
+        queue_room = 4'd8;
+        entry_room = 1'b1;
+      end
+      1, 2: begin
+        // Promise no room, so nothing is owed to output_clears
+        tile_ready = sink_tile_ready;
+        word_ready = sink_word_ready && (header_taken || sink_tile_ready);
+        queue_room = 4'd0;
+        entry_room = 1'b0;
+      end
+      default: begin
+        tile_ready = writer_expected == 0 && writer_pending < 2;
+        word_ready = writer_queued < 8 && (writer_expected != 0 || (tile_valid && tile_ready));
+        queue_room = 4'(8 - writer_queued);
+        entry_room = writer_pending < 2;
+      end
+    endcase
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      writer_queued   <= 0;
+      writer_expected <= 0;
+      writer_pending  <= 0;
+    end else begin
+      logic take;
+      logic push;
+      logic pop;
+      logic grant;
+      int   words;
+      take  = tile_valid && tile_ready;
+      push  = word_valid && word_ready;
+      pop   = writer_queued > 0 && bank_ready;
+      words = (tile_planes == 4'd9) ? 8 : int'(tile_planes);
+
+      // Queue the words and write them to the bank
+      writer_queued <= writer_queued + int'(push) - int'(pop);
+      writer_pushed <= writer_pushed + longint'(push);
+      writer_popped <= writer_popped + longint'(pop);
+      if (take) begin
+        writer_expected <= words - int'(push);
+        writer_finish[(writer_head + writer_pending) % 2] <= writer_pushed + longint'(words);
+      end else if (push) begin
+        writer_expected <= writer_expected - 1;
+      end
+
+      // Write the oldest entry once its last word has reached the bank
+      grant = writer_pending > 0 && writer_popped >= writer_finish[writer_head] && directory_ready;
+      writer_pending <= writer_pending + int'(take) - int'(grant);
+      if (grant) begin
+        writer_head <= 1 - writer_head;
+      end
+
+      // Give the bank and the directory a chance in four of being free,
+      // for random stretches
+      if (bank_left == 0) begin
+        bank_left   <= $urandom_range(1, 40);
+        bank_chance <= $urandom_range(4);
+      end else begin
+        bank_left <= bank_left - 1;
+      end
+      if (directory_left == 0) begin
+        directory_left   <= $urandom_range(1, 40);
+        directory_chance <= $urandom_range(4);
+      end else begin
+        directory_left <= directory_left - 1;
+      end
+      bank_ready      <= $urandom_range(3) < bank_chance;
+      directory_ready <= $urandom_range(3) < directory_chance;
+    end
+  end
 
   // Issue rows and take headers and words as the modes ask
   always @(posedge clock) begin
@@ -205,48 +328,67 @@ module tbuf_compressor_tb;
       end
 
       case (output_mode)
-        0: begin
-          sink_tile_ready <= 1'b1;
-          sink_word_ready <= 1'b1;
-        end
         1: begin
           sink_tile_ready <= $urandom_range(3) != 0;
           sink_word_ready <= $urandom_range(3) != 0;
         end
-        default: begin
+        2: begin
           // Hold the output for long stretches so that the input waits
           sink_tile_ready <= $urandom_range(99) < 3;
           sink_word_ready <= $urandom_range(99) < 10;
         end
+        default: begin
+        end
       endcase
     end
   end
+
+  // Follow the output stage: the words of its tile still to go, and
+  // whether its last transfer is taken in this cycle
+  logic output_full;
+  int   words_left;
+  logic header_take;
+  logic word_take;
+  logic finishing;
+  logic clears_due;
+
+  assign output_full = tile_valid || word_valid;
+  assign words_left  = (check_tile < tiles) ? stored_words(check_tile) - check_word : 0;
+  assign header_take = tile_valid && tile_ready;
+  assign word_take   = word_valid && word_ready;
+  assign finishing   = output_full && (!header_taken ? header_take && (words_left == 0
+                                                                     || (words_left == 1 && word_take))
+                                                     : word_take && words_left == 1);
+  assign clears_due  = !output_full || ((header_taken || entry_room) && words_left <= int'(queue_room)
+                                        && words_left != 8);
 
   // Check the hand-over to the output stage
   always @(posedge clock) begin
     if (reset_n) begin
       string problem;
       problem = "";
-      if (output_busy !== (tile_valid || word_valid)) begin
-        problem = $sformatf("output_busy %0d with tile_valid %0d and word_valid %0d",
-                            output_busy, tile_valid, word_valid);
-      end else if (tile_taken && output_busy) begin
+      if (output_clears !== clears_due) begin
+        problem = $sformatf("output_clears %0d with %0d words left, queue_room %0d, entry_room %0d",
+                            output_clears, words_left, queue_room, entry_room);
+      end else if (tile_taken && output_full && !finishing) begin
         problem = $sformatf("tile %0d taken with the output stage busy", taken);
       end else if (tile_taken && taken >= given) begin
         problem = $sformatf("tile %0d taken before its last row", taken);
-      end else if (!tile_taken && !output_busy && taken < given
+      end else if (!tile_taken && (!output_full || finishing) && taken < given
                    && edge_number >= last_row_edge[taken] + TAKE_CYCLES) begin
-        problem = $sformatf("tile %0d not taken %0d cycles after its last row, output stage empty",
-                            taken, edge_number - last_row_edge[taken]);
-      end else if (taken_before !== (tile_valid && !header_before)) begin
+        problem = $sformatf("tile %0d not taken %0d cycles after its last row, output stage %s",
+                            taken, edge_number - last_row_edge[taken],
+                            output_full ? "finishing" : "empty");
+      end else if (taken_before !== (tile_valid && (!header_before || header_take_before))) begin
         problem = "a header that does not follow tile_taken by one cycle";
       end
       checks++;
       if (problem != "") begin
         fail(problem);
       end
-      taken_before  <= tile_taken;
-      header_before <= tile_valid;
+      taken_before       <= tile_taken;
+      header_before      <= tile_valid;
+      header_take_before <= header_take;
       if (tile_taken) begin
         taken <= taken + 1;
       end
@@ -266,6 +408,34 @@ module tbuf_compressor_tb;
     end
   end
 
+  // Hold output_clears to its promise: from the first cycle it is seen, the
+  // last transfer comes within seven cycles whatever the writer does
+  always @(posedge clock) begin
+    if (reset_n) begin
+      longint since;
+      since = clear_edge;
+      if (since < 0 && output_full && output_clears) begin
+        since = edge_number;
+      end
+      if (finishing) begin
+        if (since >= 0) begin
+          promises++;
+          checks++;
+          if (edge_number - since > CLEAR_EDGES) begin
+            fail($sformatf("tile %0d: last transfer %0d cycles after output_clears", check_tile,
+                           edge_number - since + 1));
+          end
+          if (edge_number - since > worst_clear) begin
+            worst_clear <= edge_number - since;
+          end
+        end
+        clear_edge <= -1;
+      end else begin
+        clear_edge <= since;
+      end
+    end
+  end
+
   // Time a strip from its first row until its last tile has left
   task automatic time_strip(input int tile);
     longint cycles;
@@ -273,22 +443,32 @@ module tbuf_compressor_tb;
     count  = int'(tile_strip_count[tile]);
     cycles = edge_number + 1 - strip_start[done_strips];
     last_out_edge = edge_number + 1;
-    if (cycles - 12 * count > worst_excess) begin
-      worst_excess = cycles - 12 * count;
+    if (cycles - tile_cycles * count > worst_excess) begin
+      worst_excess = cycles - tile_cycles * count;
       worst_tiles  = count;
       worst_cycles = cycles;
     end
     if (timed) begin
       checks++;
-      if (cycles > 12 * count + STRIP_SLACK) begin
+      if (cycles > tile_cycles * count + STRIP_SLACK) begin
         fail($sformatf("strip %0d: %0d tiles took %0d cycles", done_strips, count, cycles));
       end
     end
     done_strips++;
   endtask
 
-  // Close a tile and report progress
+  // Close a tile, time raw tiles that follow raw tiles and report progress
   task automatic close_tile();
+    close_edge[check_tile] = edge_number;
+    if (steady && check_tile >= 2 && stored_words(check_tile) == 8
+        && stored_words(check_tile - 1) == 8 && stored_words(check_tile - 2) == 8) begin
+      steady_tiles++;
+      checks++;
+      if (edge_number - close_edge[check_tile - 1] != RAW_CYCLES) begin
+        fail($sformatf("raw tile %0d left %0d cycles after the raw tile before", check_tile,
+                       edge_number - close_edge[check_tile - 1]));
+      end
+    end
     if (32'(tile_in_strip[check_tile]) + 1 == 32'(tile_strip_count[check_tile])) begin
       time_strip(check_tile);
     end
@@ -298,15 +478,21 @@ module tbuf_compressor_tb;
     check_tile <= check_tile + 1;
   endtask
 
-  // Check headers and words
+  // Check headers and words; a header comes with its tile's first word
   always @(posedge clock) begin
     if (reset_n) begin
-      if (tile_valid && word_valid) begin
-        fail("tile_valid and word_valid together");
+      if (tile_valid && check_tile < tiles) begin
+        checks++;
+        if (word_valid !== (stored_words(check_tile) != 0)) begin
+          fail($sformatf("tile %0d: header with word_valid %0d for %0d words", check_tile,
+                         word_valid, stored_words(check_tile)));
+        end else if (word_valid && word !== tile_expect[check_tile][63:0]) begin
+          fail($sformatf("tile %0d: header beside %016h, not its first word %016h", check_tile,
+                         word, tile_expect[check_tile][63:0]));
+        end
       end
-      if (tile_valid && tile_ready) begin
+      if (header_take) begin
         logic [523:0] expected;
-        int           stored;
         expected = tile_expect[check_tile];
         checks++;
         if (check_tile >= tiles) begin
@@ -327,31 +513,31 @@ module tbuf_compressor_tb;
                           tile_in_strip[check_tile], tile_strip_number[check_tile],
                           tile_strip_count[check_tile])});
         end
-        stored = (expected[523:520] == 4'd9) ? 8 : int'(expected[523:520]);
-        if (stored == 0) begin
+        if (stored_words(check_tile) == 0) begin
           close_tile();
         end else begin
           header_taken <= 1'b1;
           check_word   <= 0;
         end
       end
-      if (word_valid && word_ready) begin
+      if (word_take) begin
         logic [523:0] expected;
-        int           stored;
+        int           index;
         expected = tile_expect[check_tile];
-        stored = (expected[523:520] == 4'd9) ? 8 : int'(expected[523:520]);
+        index = header_taken ? check_word : 0;
         checks++;
-        if (!header_taken) begin
+        if (!header_taken && !header_take) begin
           fail("word before its header");
-        end else if (word !== expected[64 * check_word +: 64]) begin
+        end else if (word !== expected[64 * index +: 64]) begin
           fail($sformatf("tile %0d word %0d: got %016h, expected %016h", check_tile,
-                         check_word, word, expected[64 * check_word +: 64]));
+                         index, word, expected[64 * index +: 64]));
         end
-        if (check_word + 1 == stored) begin
+        if (index + 1 == stored_words(check_tile)) begin
           header_taken <= 1'b0;
+          check_word   <= 0;
           close_tile();
         end else begin
-          check_word <= check_word + 1;
+          check_word <= index + 1;
         end
       end
     end
@@ -383,8 +569,11 @@ module tbuf_compressor_tb;
     end
 
     // Time the strips only at full rate; the tile former's own delay is 4,
-    // and a longer one starts tiles later than 12 cycles apart
-    timed = input_mode == 0 && output_mode == 0 && delay <= 4;
+    // and a longer one starts tiles later than 8 cycles apart. A shorter
+    // one waits for an empty output stage, which allows 12 cycles a tile.
+    timed       = input_mode == 0 && output_mode == 0 && delay <= 4;
+    steady      = timed && delay == 4;
+    tile_cycles = steady ? RAW_CYCLES : 12;
     $readmemh({tile_path, ".hex"}, tile_pixels);
     $readmemh({tile_path, "_expect.hex"}, tile_expect);
     $readmemh({tile_path, "_count.hex"}, tile_count_file);
@@ -433,9 +622,20 @@ module tbuf_compressor_tb;
       fail("not idle at the end");
     end
     $display("compressor: the start rule held the input back for %0d cycles", held_cycles);
+    $display("compressor: %0d tiles cleared after output_clears, the slowest in %0d cycles",
+             promises, worst_clear + 1);
     if (timed) begin
       $display("compressor: %0d tiles in %0d cycles, worst strip %0d tiles in %0d cycles",
                tiles, last_out_edge - first_row_edge, worst_tiles, worst_cycles);
+      $display("compressor: worst strip %0d cycles over %0d a tile", worst_excess, tile_cycles);
+    end
+    if (steady) begin
+      $display("compressor: %0d raw tiles after two raw tiles, each %0d cycles", steady_tiles,
+               RAW_CYCLES);
+      checks++;
+      if (steady_tiles == 0) begin
+        fail("no raw tile followed two raw tiles, so the raw rate went unchecked");
+      end
     end
     $display("compressor: %0d passed, %0d failed", checks - failures, failures);
     $finish;
