@@ -106,7 +106,8 @@ run tbuf_compressor_tb +tiles=$raw +input=1 +output=3 +seed=8
 
 # Fill 1 delays strips, 2 restarts the writer at buffer 0, 3 fills both at
 # once; output 0 never fills the output stage, 1 empties it as the ring
-# writer would at full rate and 2 holds it for random stretches
+# writer would at full rate and 2 holds it for random stretches and raises
+# output_clears late
 run tbuf_tile_former_tb +vectors=$vectors +fill=0 +output=0
 run tbuf_tile_former_tb +vectors=$vectors +fill=0 +output=1
 run tbuf_tile_former_tb +vectors=$vectors +fill=1 +output=2 +seed=2

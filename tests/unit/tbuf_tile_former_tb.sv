@@ -5,6 +5,15 @@ module tbuf_tile_former_tb;
   localparam int MAX_STRIPS = 64;
   localparam int MAX_TILES = 4096;
 
+  // A start is seen as its first row four edges later, and a read as its
+  // row three edges later
+  localparam int START_EDGES = 4;
+  localparam int READ_EDGES = 3;
+
+  // Cycles in which the output stage is sure to clear once output_clears
+  // is high
+  localparam int CLEAR_CYCLES = 7;
+
   // Clock and reset
   logic clock = 1'b0;
   logic reset_n = 1'b0;
@@ -30,7 +39,7 @@ module tbuf_tile_former_tb;
   logic [7:0]       tile_count;
   logic             tile_last;
   logic             tile_taken;
-  logic             output_busy;
+  logic             output_clears;
   logic             idle;
 
   tbuf_tile_former dut (
@@ -54,7 +63,7 @@ module tbuf_tile_former_tb;
     .tile_count       (tile_count),
     .tile_last        (tile_last),
     .tile_taken       (tile_taken),
-    .output_busy      (output_busy),
+    .output_clears    (output_clears),
     .idle             (idle)
   );
 
@@ -182,7 +191,9 @@ module tbuf_tile_former_tb;
   end
 
   // Play the compressor. A row reaches the tile store two cycles after it
-  // arrives, and the store holds one tile until the output stage is empty.
+  // arrives, and the store holds one tile until the output stage is empty
+  // or takes its last transfer. busy_left counts the cycles to that last
+  // transfer.
   logic       pipe_valid [2] = '{1'b0, 1'b0};
   logic [2:0] pipe_row [2];
   int         pipe_tile [2];
@@ -190,13 +201,15 @@ module tbuf_tile_former_tb;
   int         held_tile = 0;
   logic       model_busy = 1'b0;
   int         busy_left = 0;
+  logic       clears_shown = 1'b1;
   int         arrived = 0;
   int         taken = 0;
 
-  assign tile_taken  = held_complete && !model_busy;
-  assign output_busy = model_busy;
+  assign tile_taken    = held_complete && (!model_busy || busy_left == 1);
+  assign output_clears = !model_busy || (busy_left <= CLEAR_CYCLES && clears_shown);
 
-  // Return the cycles the output stage stays busy with a tile
+  // Return the cycles the output stage stays busy with a tile; the header
+  // goes with the first word
   function automatic int busy_cycles(input int index);
     int planes;
     int words;
@@ -204,11 +217,11 @@ module tbuf_tile_former_tb;
     words  = (planes == 9) ? 8 : planes;
     case (output_mode)
       0: return 0;
-      1: return 1 + words;
+      1: return (words == 0) ? 1 : words;
       default: begin
         // Hold the ring writer's side back, now and then for long stretches
         int cycles;
-        cycles = 1 + words;
+        cycles = (words == 0) ? 1 : words;
         for (int beat = 0; beat <= words; beat++) begin
           cycles += ($urandom_range(7) == 0) ? $urandom_range(40) : $urandom_range(2);
         end
@@ -218,16 +231,17 @@ module tbuf_tile_former_tb;
   endfunction
 
   // Time a strip from its first row until its last tile has left the
-  // output stage, which may take 12 cycles a tile for raw tiles
+  // output stage, which takes 8 cycles a tile at most
   localparam int STRIP_SLACK = 16;
+  localparam int TILE_CYCLES = 8;
 
   task automatic time_strip(input int index, input longint empty_edge);
     int     strip_tiles_done;
     longint cycles;
     strip_tiles_done = int'(expected_tiles[index][519:512]);
     cycles = empty_edge - strip_start[done_strips];
-    if (cycles - 12 * strip_tiles_done > worst_excess) begin
-      worst_excess = cycles - 12 * strip_tiles_done;
+    if (cycles - TILE_CYCLES * strip_tiles_done > worst_excess) begin
+      worst_excess = cycles - TILE_CYCLES * strip_tiles_done;
       worst_tiles  = strip_tiles_done;
       worst_cycles = cycles;
     end
@@ -235,13 +249,25 @@ module tbuf_tile_former_tb;
              strip_tiles_done, cycles);
     if (output_mode == 1) begin
       checks++;
-      if (cycles > 12 * strip_tiles_done + STRIP_SLACK) begin
+      if (cycles > TILE_CYCLES * strip_tiles_done + STRIP_SLACK) begin
         fail($sformatf("strip %0d: %0d tiles took %0d cycles", done_strips, strip_tiles_done,
                        cycles));
       end
     end
     done_strips++;
   endtask
+
+  // Keep the last edges' output_clears, tiles taken and reads
+  logic clears_history [16];
+  int   taken_history [16];
+  logic read_history [16];
+  int   overlapped_starts = 0;
+
+  always @(posedge clock) begin
+    clears_history[edge_number % 16] <= output_clears;
+    taken_history[edge_number % 16]  <= taken;
+    read_history[edge_number % 16]   <= reset_n && buffer_read;
+  end
 
   // Check the start rule and move tiles through the model
   always @(posedge clock) begin
@@ -251,12 +277,38 @@ module tbuf_tile_former_tb;
       // Count the tiles whose first row has arrived and that are not taken
       outstanding = arrived + int'(row_valid && row_index == 3'd0) - taken;
       checks++;
-      if (outstanding > 2 || (outstanding == 2 && output_busy)) begin
-        fail($sformatf("%0d tiles outstanding with output_busy %0d", outstanding,
-                       output_busy));
+      if (outstanding > 2) begin
+        fail($sformatf("%0d tiles outstanding", outstanding));
       end
       if (row_valid && row_index == 3'd0) begin
         arrived <= arrived + 1;
+      end
+
+      // Go back to the edge that started this tile: it may have found no
+      // tile outstanding, or one and output_clears
+      if (row_valid && row_index == 3'd0 && edge_number >= START_EDGES) begin
+        int   start_edge;
+        int   waiting_tiles;
+        logic clears;
+        start_edge    = int'(edge_number) - START_EDGES;
+        waiting_tiles = arrived - taken_history[start_edge % 16];
+        clears        = clears_history[start_edge % 16];
+        checks++;
+        if (waiting_tiles > 1 || (waiting_tiles == 1 && !clears)) begin
+          fail($sformatf("tile %0d started with %0d tiles outstanding and output_clears %0d",
+                         check_tile, waiting_tiles, clears));
+        end
+        if (waiting_tiles == 1) begin
+          overlapped_starts++;
+        end
+      end
+
+      // Each read comes back as a row three edges later
+      if (edge_number >= READ_EDGES && read_history[(edge_number - READ_EDGES) % 16]) begin
+        checks++;
+        if (!row_valid) begin
+          fail("a read that brought no row three cycles later");
+        end
       end
 
       // Move rows towards the tile store
@@ -266,6 +318,10 @@ module tbuf_tile_former_tb;
       pipe_valid[1] <= pipe_valid[0];
       pipe_row[1]   <= pipe_row[0];
       pipe_tile[1]  <= pipe_tile[0];
+
+      // Show output_clears late now and then in mode 2, which a compressor
+      // may do
+      clears_shown <= output_mode != 2 || $urandom_range(3) != 0;
 
       // Take a complete tile into the output stage
       if (tile_taken) begin
@@ -440,6 +496,7 @@ module tbuf_tile_former_tb;
       $display("tile former: %0d tiles in %0d cycles, worst strip %0d tiles in %0d cycles",
                tiles, last_empty_edge - first_row_edge, worst_tiles, worst_cycles);
     end
+    $display("tile former: %0d tiles started while another was outstanding", overlapped_starts);
     $display("tile former: %0d passed, %0d failed", checks - failures, failures);
     $finish;
   end
