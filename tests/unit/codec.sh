@@ -116,10 +116,13 @@ run tbuf_tile_former_tb +vectors=$vectors +fill=3 +output=0
 run tbuf_tile_former_tb +vectors=$vectors +fill=2 +output=1 +seed=4
 
 # Run the three units as a chain, with the ring writer's side held back in
-# 1 and for long stretches in 2
+# 1 and for long stretches in 2, and in 3 a writer whose queue and entry
+# slots are held at random and whose room is reported
 run tbuf_codec_tb +vectors=$vectors +stall=0
 run tbuf_codec_tb +vectors=$vectors +stall=1 +seed=2
 run tbuf_codec_tb +vectors=$vectors +stall=2 +seed=3
+run tbuf_codec_tb +vectors=$vectors +stall=3 +seed=4
+run tbuf_codec_tb +vectors=$vectors +stall=3 +seed=5
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

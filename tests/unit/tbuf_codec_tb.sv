@@ -5,6 +5,12 @@ module tbuf_codec_tb;
   localparam int MAX_STRIPS = 64;
   localparam int MAX_TILES = 4096;
 
+  // A start is seen as its first row four edges later
+  localparam int START_EDGES = 4;
+
+  // Cycles a raw tile may take once raw tiles follow each other
+  localparam int RAW_CYCLES = 8;
+
   // Clock and reset
   logic clock = 1'b0;
   logic reset_n = 1'b0;
@@ -32,7 +38,7 @@ module tbuf_codec_tb;
   logic [7:0]  row_tile_count;
   logic        row_tile_last;
   logic        tile_taken;
-  logic        output_busy;
+  logic        output_clears;
   logic        former_idle;
 
   // Compressor to the ring
@@ -47,6 +53,8 @@ module tbuf_codec_tb;
   logic        word_valid;
   logic        word_ready;
   logic [63:0] word;
+  logic [3:0]  queue_room;
+  logic        entry_room;
   logic        compressor_idle;
 
   // Head slot to decompressor
@@ -82,7 +90,7 @@ module tbuf_codec_tb;
     .tile_count       (row_tile_count),
     .tile_last        (row_tile_last),
     .tile_taken       (tile_taken),
-    .output_busy      (output_busy),
+    .output_clears    (output_clears),
     .idle             (former_idle)
   );
 
@@ -98,7 +106,7 @@ module tbuf_codec_tb;
     .row_tile_count (row_tile_count),
     .row_tile_last  (row_tile_last),
     .tile_taken     (tile_taken),
-    .output_busy    (output_busy),
+    .output_clears  (output_clears),
     .tile_valid     (tile_valid),
     .tile_ready     (tile_ready),
     .tile_planes    (tile_planes),
@@ -110,6 +118,8 @@ module tbuf_codec_tb;
     .word_valid     (word_valid),
     .word_ready     (word_ready),
     .word           (word),
+    .queue_room     (queue_room),
+    .entry_room     (entry_room),
     .idle           (compressor_idle)
   );
 
@@ -219,16 +229,37 @@ module tbuf_codec_tb;
     end
   end
 
-  // Watch the rows: back to back inside a tile, and never a tile started
-  // while another waits for a busy output stage
+  // Keep the last edges' output_clears and tiles taken
+  logic clears_history [16];
+  int   taken_history [16];
+
+  always @(posedge clock) begin
+    clears_history[edge_number % 16] <= output_clears;
+    taken_history[edge_number % 16]  <= taken;
+  end
+
+  // Watch the rows: back to back inside a tile, and each tile started with
+  // no tile outstanding, or one and output_clears high
   always @(posedge clock) begin
     if (reset_n) begin
       int outstanding;
       outstanding = arrived + int'(row_valid && row_index == 3'd0) - taken;
       checks++;
-      if (outstanding > 2 || (outstanding == 2 && output_busy)) begin
-        fail($sformatf("%0d tiles outstanding with output_busy %0d", outstanding,
-                       output_busy));
+      if (outstanding > 2) begin
+        fail($sformatf("%0d tiles outstanding", outstanding));
+      end
+      if (row_valid && row_index == 3'd0 && edge_number >= START_EDGES) begin
+        int   start_edge;
+        int   waiting_tiles;
+        logic clears;
+        start_edge    = int'(edge_number) - START_EDGES;
+        waiting_tiles = arrived - taken_history[start_edge % 16];
+        clears        = clears_history[start_edge % 16];
+        checks++;
+        if (waiting_tiles > 1 || (waiting_tiles == 1 && !clears)) begin
+          fail($sformatf("tile %0d started with %0d tiles outstanding and output_clears %0d",
+                         arrived, waiting_tiles, clears));
+        end
       end
       if (chain_row != 0 || row_valid) begin
         checks++;
@@ -266,8 +297,8 @@ module tbuf_codec_tb;
     count  = int'(expected_tiles[tile][519:512]);
     cycles = edge_number + 1 - strip_start[done_strips];
     last_write_edge = edge_number + 1;
-    if (cycles - 12 * count > worst_excess) begin
-      worst_excess = cycles - 12 * count;
+    if (cycles - RAW_CYCLES * count > worst_excess) begin
+      worst_excess = cycles - RAW_CYCLES * count;
       worst_tiles  = count;
       worst_cycles = cycles;
     end
@@ -275,37 +306,161 @@ module tbuf_codec_tb;
              count, cycles);
     if (stall_mode == 0) begin
       checks++;
-      if (cycles > 12 * count + STRIP_SLACK) begin
+      if (cycles > RAW_CYCLES * count + STRIP_SLACK) begin
         fail($sformatf("strip %0d: %0d tiles took %0d cycles", done_strips, count, cycles));
       end
     end
     done_strips++;
   endtask
 
-  // Play the ring writer and check each tile against the model
-  logic sink_tile_ready = 1'b0;
-  logic sink_word_ready = 1'b0;
+  // Return the words stored for a tile
+  function automatic int stored_words_of(input int tile);
+    int planes;
+    planes = int'(expected_words[tile][523:520]);
+    return (planes == 9) ? 8 : planes;
+  endfunction
 
-  assign tile_ready = sink_tile_ready;
-  assign word_ready = sink_word_ready;
+  // Close a written tile, and time raw tiles that follow raw tiles of their
+  // strip at full rate
+  longint write_edge [MAX_TILES];
+  int     steady_tiles = 0;
+
+  task automatic close_tile(input int tile);
+    write_edge[tile] = edge_number;
+    if (stall_mode == 0 && tile >= 2 && stored_words_of(tile) == 8
+        && stored_words_of(tile - 1) == 8 && stored_words_of(tile - 2) == 8
+        && expected_tiles[tile][527:521] >= 7'd2) begin
+      steady_tiles++;
+      checks++;
+      if (edge_number - write_edge[tile - 1] != RAW_CYCLES) begin
+        fail($sformatf("raw tile %0d written %0d cycles after the raw tile before", tile,
+                       edge_number - write_edge[tile - 1]));
+      end
+    end
+    if (stall_mode != 3) begin
+      stored_done[tile] <= 1'b1;
+    end
+    if (expected_tiles[tile][520]) begin
+      time_strip(tile);
+    end
+  endtask
+
+  // Play the ring writer. Mode 0 is always ready, 1 and 2 hold it back at
+  // random and report no room, and 3 keeps a queue of eight words and two
+  // entry slots, takes what its reported room allows and holds the bank and
+  // the directory for random stretches. A tile reaches the head slot once
+  // its entry is written in mode 3, and once its last word is taken in the
+  // others.
+  logic   sink_tile_ready = 1'b0;
+  logic   sink_word_ready = 1'b0;
+  int     writer_queued = 0;
+  int     writer_expected = 0;
+  int     writer_pending = 0;
+  int     writer_head = 0;
+  int     entries_written = 0;
+  longint writer_pushed = 0;
+  longint writer_popped = 0;
+  longint writer_finish [2];
+  logic   bank_ready = 1'b0;
+  logic   directory_ready = 1'b0;
+  int     bank_left = 0;
+  int     directory_left = 0;
+  int     bank_chance = 4;
+  int     directory_chance = 4;
+
+  always_comb begin
+    case (stall_mode)
+      0: begin
+        tile_ready = 1'b1;
+        word_ready = 1'b1;
+        queue_room = 4'd8;
+        entry_room = 1'b1;
+      end
+      1, 2: begin
+        tile_ready = sink_tile_ready;
+        word_ready = sink_word_ready && (header_taken || sink_tile_ready);
+        queue_room = 4'd0;
+        entry_room = 1'b0;
+      end
+      default: begin
+        tile_ready = writer_expected == 0 && writer_pending < 2;
+        word_ready = writer_queued < 8 && (writer_expected != 0 || (tile_valid && tile_ready));
+        queue_room = 4'(8 - writer_queued);
+        entry_room = writer_pending < 2;
+      end
+    endcase
+  end
 
   always @(posedge clock) begin
     if (reset_n) begin
-      case (stall_mode)
-        0: begin
-          sink_tile_ready <= 1'b1;
-          sink_word_ready <= 1'b1;
+      logic take;
+      logic push;
+      logic pop;
+      logic grant;
+      int   words;
+      take  = tile_valid && tile_ready;
+      push  = word_valid && word_ready;
+      pop   = writer_queued > 0 && bank_ready;
+      words = (tile_planes == 4'd9) ? 8 : int'(tile_planes);
+
+      // Queue the words and write them to the bank
+      writer_queued <= writer_queued + int'(push) - int'(pop);
+      writer_pushed <= writer_pushed + longint'(push);
+      writer_popped <= writer_popped + longint'(pop);
+      if (take) begin
+        writer_expected <= words - int'(push);
+        writer_finish[(writer_head + writer_pending) % 2] <= writer_pushed + longint'(words);
+      end else if (push) begin
+        writer_expected <= writer_expected - 1;
+      end
+
+      // Write the oldest entry once its last word has reached the bank
+      grant = writer_pending > 0 && writer_popped >= writer_finish[writer_head] && directory_ready;
+      writer_pending <= writer_pending + int'(take) - int'(grant);
+      if (grant) begin
+        writer_head <= 1 - writer_head;
+        entries_written <= entries_written + 1;
+        if (stall_mode == 3) begin
+          stored_done[entries_written] <= 1'b1;
         end
+      end
+
+      // Give the bank and the directory a chance in four of being free,
+      // for random stretches
+      if (bank_left == 0) begin
+        bank_left   <= $urandom_range(1, 40);
+        bank_chance <= $urandom_range(4);
+      end else begin
+        bank_left <= bank_left - 1;
+      end
+      if (directory_left == 0) begin
+        directory_left   <= $urandom_range(1, 40);
+        directory_chance <= $urandom_range(4);
+      end else begin
+        directory_left <= directory_left - 1;
+      end
+      bank_ready      <= $urandom_range(3) < bank_chance;
+      directory_ready <= $urandom_range(3) < directory_chance;
+
+      case (stall_mode)
         1: begin
           sink_tile_ready <= $urandom_range(3) != 0;
           sink_word_ready <= $urandom_range(3) != 0;
         end
-        default: begin
+        2: begin
           // Hold the ring writer's side back for long stretches
           sink_tile_ready <= $urandom_range(99) < 3;
           sink_word_ready <= $urandom_range(99) < 10;
         end
+        default: begin
+        end
       endcase
+    end
+  end
+
+  // Check each tile against the model as the writer takes it
+  always @(posedge clock) begin
+    if (reset_n) begin
       if (tile_valid && tile_ready) begin
         logic [523:0] expected;
         logic [535:0] tile_record;
@@ -325,11 +480,8 @@ module tbuf_codec_tb;
         stored_pixel0[write_tile] <= tile_pixel0;
         stored_count[write_tile]  <= count;
         if (count == 0) begin
-          stored_done[write_tile] <= 1'b1;
+          close_tile(write_tile);
           write_tile <= write_tile + 1;
-          if (tile_record[520]) begin
-            time_strip(write_tile);
-          end
         end else begin
           header_taken <= 1'b1;
           write_word   <= 0;
@@ -337,22 +489,26 @@ module tbuf_codec_tb;
       end
       if (word_valid && word_ready) begin
         logic [523:0] expected;
+        int           index;
+        int           count;
         expected = expected_words[write_tile];
+        index    = header_taken ? write_word : 0;
+        count    = header_taken ? stored_count[write_tile] : stored_words_of(write_tile);
         checks++;
-        if (word !== expected[64 * write_word +: 64]) begin
+        if (!header_taken && !(tile_valid && tile_ready)) begin
+          fail($sformatf("tile %0d: word before its header", write_tile));
+        end else if (word !== expected[64 * index +: 64]) begin
           fail($sformatf("tile %0d word %0d: got %016h, expected %016h", write_tile,
-                         write_word, word, expected[64 * write_word +: 64]));
+                         index, word, expected[64 * index +: 64]));
         end
-        stored_words[write_tile][write_word] <= word;
-        if (write_word + 1 == stored_count[write_tile]) begin
-          stored_done[write_tile] <= 1'b1;
+        stored_words[write_tile][index] <= word;
+        if (index + 1 == count) begin
+          close_tile(write_tile);
           header_taken <= 1'b0;
+          write_word   <= 0;
           write_tile   <= write_tile + 1;
-          if (expected_tiles[write_tile][520]) begin
-            time_strip(write_tile);
-          end
         end else begin
-          write_word <= write_word + 1;
+          write_word <= index + 1;
         end
       end
     end
@@ -443,6 +599,18 @@ module tbuf_codec_tb;
     if (stall_mode == 0) begin
       $display("codec chain: %0d tiles in %0d cycles, worst strip %0d tiles in %0d cycles",
                tiles, last_write_edge - first_row_edge, worst_tiles, worst_cycles);
+      $display("codec chain: %0d raw tiles after two raw tiles of their strip, each %0d cycles",
+               steady_tiles, RAW_CYCLES);
+      checks++;
+      if (steady_tiles == 0) begin
+        fail("no raw tile followed two raw tiles, so the raw rate went unchecked");
+      end
+    end
+    if (stall_mode == 3) begin
+      checks++;
+      if (entries_written != tiles) begin
+        fail($sformatf("%0d entries written for %0d tiles", entries_written, tiles));
+      end
     end
     $display("codec chain: %0d passed, %0d failed", checks - failures, failures);
     $finish;
