@@ -16,6 +16,8 @@ module tbuf_ring_writer_tb;
   logic             word_valid = 1'b0;
   logic             word_ready;
   logic [63:0]      word = '0;
+  logic [3:0]       queue_room;
+  logic             entry_room;
   logic             write_valid;
   logic             write_ready;
   logic [13:0]      write_address;
@@ -53,6 +55,10 @@ module tbuf_ring_writer_tb;
   int          strips_done = 0;
   int          stalls = 0;
   logic        interfere = 1'b1;
+  logic        aim = 1'b0;
+  int          read_share = 4;
+  int          lookup_share = 3;
+  longint      cycle = 0;
 
   // Expected state
   logic [15:0] pointer_model = '0;
@@ -87,6 +93,8 @@ module tbuf_ring_writer_tb;
     .word_valid    (word_valid),
     .word_ready    (word_ready),
     .word          (word),
+    .queue_room    (queue_room),
+    .entry_room    (entry_room),
     .write_valid   (write_valid),
     .write_ready   (write_ready),
     .write_address (write_address),
@@ -184,20 +192,106 @@ module tbuf_ring_writer_tb;
     end
   endtask
 
-  // Reader and directory lookups that take banks and macros away
+  // Reader and directory lookups that take banks and macros away. With aim
+  // set they pick the bank of the next write and the macro of the next
+  // entry, so that words and entries back up.
   always @(posedge clock) begin
     #1;
     if (interfere) begin
-      read_valid   = ($urandom_range(0, 9) < 4);
+      read_valid   = ($urandom_range(0, 9) < read_share);
       read_address = 14'($urandom);
-      lookup_valid = ($urandom_range(0, 9) < 3);
+      lookup_valid = ($urandom_range(0, 9) < lookup_share);
       lookup_index = 12'($urandom);
+      if (aim) begin
+        read_address[2:0]   = write_address[2:0];
+        lookup_index[11:10] = entry_index[11:10];
+      end
+    end
+  end
+
+  // Change the interference every few cycles while stretches is set
+  logic stretches = 1'b0;
+  int   stretch_left = 0;
+
+  always @(posedge clock) begin
+    if (stretches) begin
+      if (stretch_left == 0) begin
+        stretch_left = $urandom_range(1, 60);
+        aim          = $urandom_range(0, 1);
+        read_share   = $urandom_range(0, 10);
+        lookup_share = $urandom_range(0, 10);
+      end else begin
+        stretch_left--;
+      end
+    end
+  end
+
+  // Follow the writer's queue and entry slots as the handshakes move them
+  int          queued = 0;
+  int          expected = 0;
+  int          pending = 0;
+  int          most_pending = 0;
+  int          both_pending = 0;
+  int          words_refused = 0;
+  int          entry_sequence = 0;
+  logic [11:0] taken_index [$];
+
+  always @(posedge clock) begin
+    cycle <= cycle + 1;
+    if (!reset_n || restart) begin
+      queued   = 0;
+      expected = 0;
+      pending  = 0;
+    end else begin
+      logic take;
+      logic push;
+      logic pop;
+      int   words;
+      take  = tile_valid && tile_ready;
+      push  = word_valid && word_ready;
+      pop   = write_valid && write_ready;
+      words = tile_planes[3] ? 8 : int'(tile_planes);
+
+      // Room and readiness as the writer reports them
+      check(queue_room == 4'(8 - queued), $sformatf("queue_room %0d with %0d words queued",
+                                                   queue_room, queued));
+      check(entry_room == (pending < 2), $sformatf("entry_room %0d with %0d entries pending",
+                                                  entry_room, pending));
+      check(!tile_ready || entry_room, "header taken with no entry slot free");
+      check(tile_ready || !entry_room || expected != 0,
+            "header refused with an entry slot free and the last tile's words taken");
+      check(!word_ready || queue_room != 4'd0, "word taken with no queue room");
+      check(word_ready || queue_room == 4'd0 || (expected == 0 && !take),
+            "word refused with queue room and its header taken");
+      check(!word_ready || expected != 0 || take, "word taken before its header");
+
+      // Note the tile of each header and the words still to come
+      if (take) begin
+        taken_index.push_back({tile_strip[4:0], tile_index});
+        expected = words - int'(push);
+      end else if (push) begin
+        expected--;
+      end
+      queued  = queued + int'(push) - int'(pop);
+      pending = pending + int'(take) - int'(entry_grant);
+      check(pending <= 2, $sformatf("%0d entries pending", pending));
+      if (pending > most_pending) begin
+        most_pending = pending;
+      end
+      if (pending == 2) begin
+        both_pending++;
+      end
+      if (word_valid && queue_room == 4'd0) begin
+        words_refused++;
+      end
     end
   end
 
   // Monitor bank writes, entries and strip completions
   always @(posedge clock) begin
     if (reset_n && !restart) begin
+      int banked_before;
+      banked_before = words_banked;
       if (write_valid && write_ready) begin
         check(word_queue.size() > 0, "bank write without a word");
         check(write_address == 14'(words_banked), "bank writes in pointer order");
@@ -221,7 +315,15 @@ module tbuf_ring_writer_tb;
         check(entry_queue.size() > 0, "entry without a tile");
         check(entry == entry_queue.pop_front(), "entry fields");
         check(entry_index == index_queue.pop_front(), "entry index");
-        check(words_banked >= end_queue.pop_front(), "entry after the tile's last word");
+        check(banked_before >= end_queue.pop_front(),
+              "entry in a cycle after the tile's last word reached its bank");
+        if (taken_index.size() > 0) begin
+          check(entry_index == taken_index.pop_front(),
+                $sformatf("entry %0d in the order of the headers", entry_sequence));
+        end else begin
+          check(1'b0, "entry before its header was taken");
+        end
+        entry_sequence++;
         entry_model[entry_index] = entry;
         entry_known[entry_index] = 1'b1;
         tiles_written++;
@@ -278,13 +380,79 @@ module tbuf_ring_writer_tb;
   endtask
 
   // Handshakes as seen at the last edge
-  logic tile_ready_seen;
-  logic word_ready_seen;
+  logic   tile_ready_seen;
+  logic   word_ready_seen;
+  logic   header_taken_seen;
+  longint header_edge [$];
 
   always @(posedge clock) begin
-    tile_ready_seen = tile_ready;
-    word_ready_seen = word_valid && word_ready;
+    tile_ready_seen   = tile_ready;
+    word_ready_seen   = word_valid && word_ready;
+    header_taken_seen = tile_valid && tile_ready;
+    if (tile_valid && tile_ready) begin
+      header_edge.push_back(cycle);
+    end
   end
+
+  // Compressor side as the compressor drives it: the header beside the
+  // first word, the words back to back and the next tile in the cycle after
+  // the last transfer, unless gap asks for idle cycles
+  task automatic stream_tile(input logic [7:0] strip, input int tile, input int count,
+                             input int planes, input int gap);
+    int          words;
+    int          sent;
+    logic        header_done;
+    logic [7:0]  pixel0;
+    logic [63:0] values [8];
+
+    words  = (planes == 9) ? 8 : planes;
+    pixel0 = 8'($urandom);
+    for (int index = 0; index < 8; index++) begin
+      values[index] = {$urandom, $urandom} & ~64'd1;
+    end
+
+    entry_queue.push_back({1'b1, strip[7:5], pixel0, 4'(planes), pointer_model});
+    index_queue.push_back({strip[4:0], 7'(tile)});
+    end_queue.push_back(int'(pointer_model) + words);
+    if (tile == count - 1) begin
+      done_queue.push_back(strip);
+      tiles_queue.push_back(8'(count));
+    end
+
+    repeat (gap) step();
+    tile_valid  = 1'b1;
+    tile_planes = 4'(planes);
+    tile_pixel0 = pixel0;
+    tile_index  = 7'(tile);
+    tile_strip  = strip;
+    tile_count  = 8'(count);
+    tile_last   = (tile == count - 1);
+    sent        = 0;
+    header_done = 1'b0;
+    if (words > 0) begin
+      word_valid = 1'b1;
+      word       = values[0];
+      word_queue.push_back(word);
+      pointer_model = pointer_model + 16'd1;
+    end
+    while (!header_done || sent < words) begin
+      step();
+      if (header_taken_seen) begin
+        header_done = 1'b1;
+        tile_valid  = 1'b0;
+      end
+      if (word_ready_seen) begin
+        sent++;
+        if (sent < words) begin
+          word = values[sent];
+          word_queue.push_back(word);
+          pointer_model = pointer_model + 16'd1;
+        end else begin
+          word_valid = 1'b0;
+        end
+      end
+    end
+  endtask
 
   initial begin
     int count;
@@ -312,6 +480,57 @@ module tbuf_ring_writer_tb;
     check(words_banked == int'(pointer_model), "every word reached a bank");
     check(strips_done == 40, "one strip_done per strip");
     check(entry_queue.size() == 0, "every entry written");
+
+    // Stream tiles at the compressor's pace while banks and macros are held
+    // for stretches, so that the queue fills and entries wait
+    $display("ring writer: 30 strips streamed against held banks and macros");
+    stretches = 1'b1;
+    both_pending = 0;
+    for (int number = 0; number < 30; number++) begin
+      count = (number % 10 == 0) ? 128 : $urandom_range(1, 12);
+      for (int tile = 0; tile < count; tile++) begin
+        stream_tile(8'(strip), tile, count, $urandom_range(0, 9),
+                    ($urandom_range(0, 3) == 0) ? $urandom_range(1, 3) : 0);
+      end
+      strip++;
+    end
+    stretches    = 1'b0;
+    aim          = 1'b0;
+    read_share   = 4;
+    lookup_share = 3;
+    repeat (60) step();
+    check(idle, "idle after the streamed strips");
+    check(words_banked == int'(pointer_model), "every streamed word reached a bank");
+    check(strips_done == 70, "one strip_done per streamed strip");
+    check(entry_queue.size() == 0, "every streamed entry written");
+    check(most_pending == 2 && both_pending > 0,
+          $sformatf("two entries pending at once (most %0d, %0d cycles)", most_pending,
+                    both_pending));
+    check(words_refused > 0, "a word held by a full queue");
+    $display("ring writer: two entries pending in %0d cycles, a full queue held a word in %0d",
+             both_pending, words_refused);
+
+    // Raw tiles with the banks free take a header every 8 cycles
+    $display("ring writer: 64 raw tiles at one word a cycle");
+    interfere    = 1'b0;
+    step();
+    read_valid   = 1'b0;
+    lookup_valid = 1'b0;
+    step();
+    header_edge.delete();
+    for (int tile = 0; tile < 64; tile++) begin
+      stream_tile(8'(strip), tile, 64, 9, 0);
+    end
+    strip++;
+    repeat (20) step();
+    check(header_edge.size() == 64, "a header for each raw tile");
+    for (int tile = 1; tile < header_edge.size(); tile++) begin
+      check(header_edge[tile] - header_edge[tile - 1] == 8,
+            $sformatf("raw tile %0d header %0d cycles after the one before", tile,
+                      header_edge[tile] - header_edge[tile - 1]));
+    end
+    check(idle && strips_done == 71 && entry_queue.size() == 0, "raw strip written");
+    interfere = 1'b1;
 
     // Read the ring and the directory back
     $display("ring writer: read back %0d words and %0d entries", words_banked, tiles_written);
@@ -359,7 +578,7 @@ module tbuf_ring_writer_tb;
     interfere     = 1'b1;
     send_tile(8'd7, 0, 1);
     repeat (30) step();
-    check(strips_done == 41 && last_strip == 8'd7, "strip after restart");
+    check(strips_done == 72 && last_strip == 8'd7, "strip after restart");
 
     $display("ring writer: %0d checks, %0d tiles, %0d writes held by the reader", checks,
              tiles_written, stalls);
