@@ -179,6 +179,16 @@ module tbuf_ring_writer_tb;
     );
   end
 
+  // Stop a run that hangs on a writer that no longer takes its tiles; the
+  // whole bench needs about 31,000 cycles
+  initial begin
+    #3ms;
+    failures++;
+    $display("FAIL %0t: the bench did not finish within 300,000 cycles", $time);
+    $display("RESULT FAIL tbuf_ring_writer_tb (%0d failures)", failures);
+    $finish;
+  end
+
   task automatic step();
     @(posedge clock);
     #1;
