@@ -8,8 +8,8 @@ module tbuf_codec_tb;
   // A start is seen as its first row four edges later
   localparam int START_EDGES = 4;
 
-  // Cycles a raw tile may take once raw tiles follow each other
-  localparam int RAW_CYCLES = 8;
+  // Cycles a tile takes at full rate, a raw tile among raw tiles included
+  localparam int TILE_CYCLES = 8;
 
   // Clock and reset
   logic clock = 1'b0;
@@ -297,8 +297,8 @@ module tbuf_codec_tb;
     count  = int'(expected_tiles[tile][519:512]);
     cycles = edge_number + 1 - strip_start[done_strips];
     last_write_edge = edge_number + 1;
-    if (cycles - RAW_CYCLES * count > worst_excess) begin
-      worst_excess = cycles - RAW_CYCLES * count;
+    if (cycles - TILE_CYCLES * count > worst_excess) begin
+      worst_excess = cycles - TILE_CYCLES * count;
       worst_tiles  = count;
       worst_cycles = cycles;
     end
@@ -306,7 +306,7 @@ module tbuf_codec_tb;
              count, cycles);
     if (stall_mode == 0) begin
       checks++;
-      if (cycles > RAW_CYCLES * count + STRIP_SLACK) begin
+      if (cycles > TILE_CYCLES * count + STRIP_SLACK) begin
         fail($sformatf("strip %0d: %0d tiles took %0d cycles", done_strips, count, cycles));
       end
     end
@@ -332,7 +332,7 @@ module tbuf_codec_tb;
         && expected_tiles[tile][527:521] >= 7'd2) begin
       steady_tiles++;
       checks++;
-      if (edge_number - write_edge[tile - 1] != RAW_CYCLES) begin
+      if (edge_number - write_edge[tile - 1] != TILE_CYCLES) begin
         fail($sformatf("raw tile %0d written %0d cycles after the raw tile before", tile,
                        edge_number - write_edge[tile - 1]));
       end
@@ -600,7 +600,7 @@ module tbuf_codec_tb;
       $display("codec chain: %0d tiles in %0d cycles, worst strip %0d tiles in %0d cycles",
                tiles, last_write_edge - first_row_edge, worst_tiles, worst_cycles);
       $display("codec chain: %0d raw tiles after two raw tiles of their strip, each %0d cycles",
-               steady_tiles, RAW_CYCLES);
+               steady_tiles, TILE_CYCLES);
       checks++;
       if (steady_tiles == 0) begin
         fail("no raw tile followed two raw tiles, so the raw rate went unchecked");
