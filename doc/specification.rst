@@ -240,7 +240,7 @@ when the clk is fast enough for their width. The table gives the entries lost
 at one pixel per 12.5 ns sen_pclk cycle, with one cycle of blanking between
 lines and between frames, in runs of 200 frames of one shape (6 to 20 frames
 of 8 lines or more, and 2 of each sensor format). READ_TILES 2 and 4 lose the
-same. The figures come from run sensor_rate-3 of the sensor rate cases
+same. The figures come from run sensor_rate-4 of the sensor rate cases
 (``tests/cases/sensor_rate/run.sh``).
 
 ============================================== ============== ==============
@@ -383,8 +383,9 @@ readable. The slot table keeps the 29 most recent completed strips, and the
 30th too except in the short window in which the last entry of one strip is
 still being written while a new strip starts, when three slots are unavailable
 at once. When strips of one or two tiles follow each other at the full sensor
-rate, four slots can be unavailable for a few cycles, and only the 28 most
-recent completed strips are kept then. A tile of a kept strip is readable only while the ring still holds
+rate, four slots can be unavailable for a few cycles (run sensor_rate-4 of
+the sensor rate cases), and only the 28 most recent completed strips are kept
+then. A tile of a kept strip is readable only while the ring still holds
 its words (rule 5 below). The ring holds 16 strips of 1024-pixel lines stored
 raw, so the older strips in the table can already be overwritten.
 

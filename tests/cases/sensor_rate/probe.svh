@@ -17,6 +17,17 @@
   longint probe_stall;
   longint probe_planes [10];
 
+  // Count the slots of strips started and not yet complete
+  longint probe_strips_started;
+  longint probe_strips_done;
+  int     probe_slots;
+
+  always @(posedge dut.u_core.u_read_check.clock) begin
+    if (dut.u_core.u_read_check.strip_start) probe_strips_started++;
+    if (dut.u_core.u_read_check.strip_done) probe_strips_done++;
+    if (probe_strips_started - probe_strips_done > probe_slots) probe_slots = int'(probe_strips_started - probe_strips_done);
+  end
+
   always @(posedge dut.u_core.u_tile_former.clock) begin
     probe_cycle++;
 
@@ -183,9 +194,9 @@
     note($sformatf("probe: pipeline idle %0d clk cycles after the last frame", probe_cycle - sent_cycle));
     repeat (40) @(posedge ring_clk);
     ring_read(REG_OVERFLOW, value);
-    $display("RESULT period %0.2f seq %s count %0d pattern %s line_blank %0d frame_blank %0d entries %0d lost %0d OVERFLOW %0d stall %0d",
+    $display("RESULT period %0.2f seq %s count %0d pattern %s line_blank %0d frame_blank %0d entries %0d lost %0d OVERFLOW %0d stall %0d slots %0d",
              clk_period, frames, count, pattern, line_blank, frame_blank, probe_entries, probe_lost, value,
-             probe_stall);
+             probe_stall, probe_slots);
     $display("PLANES %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", probe_planes[0], probe_planes[1], probe_planes[2],
              probe_planes[3], probe_planes[4], probe_planes[5], probe_planes[6], probe_planes[7],
              probe_planes[8], probe_planes[9]);

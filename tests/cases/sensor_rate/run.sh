@@ -91,7 +91,7 @@ wait
 
 # Judge one run from its log and exit status
 verdict() {
-  local log=$1 status=$2 last result entries lost overflow
+  local log=$1 status=$2 last result entries lost overflow slots
   result=$(grep -h '^RESULT' "$log" | tail -1)
   last=$(grep -v -e '^- ' -e '^[[:space:]]*$' "$log" | tail -1)
   if [ -z "$result" ]; then
@@ -101,13 +101,16 @@ verdict() {
   entries=$(echo "$result" | sed -n 's/.* entries \([0-9]*\) .*/\1/p')
   lost=$(echo "$result" | sed -n 's/.* lost \([0-9]*\) .*/\1/p')
   overflow=$(echo "$result" | sed -n 's/.* OVERFLOW \([0-9]*\) .*/\1/p')
-  if [ "$lost" != "$overflow" ]; then
+  slots=$(echo "$result" | sed -n 's/.* slots \([0-9]*\).*/\1/p')
+  if [ -z "$slots" ]; then
+    echo "FAIL (no slot count in the result line)"
+  elif [ "$lost" != "$overflow" ]; then
     echo "FAIL (OVERFLOW reads $overflow, $lost counted)"
   elif [ "$status" != 0 ] || [ "$last" != "BENCH PASS" ] || \
        grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     echo "FAIL (exit $status, last line: $last)"
   else
-    echo "pass $entries $lost"
+    echo "pass $entries $lost $slots"
   fi
 }
 
@@ -131,7 +134,7 @@ run_case() {
   local tenths=$(( ($(date +%s%N) - start) / 100000000 ))
   result=$(verdict "$log" "$status")
   case "$result" in
-    pass*) set -- $result; result="$2 sent, $3 lost" ;;
+    pass*) set -- $result; result="$2 sent, $3 lost, $4 slots" ;;
   esac
   printf '%-16s %5s ns  READ_TILES %s  %4d.%d s  %s\n' "$name" "$period" "$read_tiles" \
     $((tenths / 10)) $((tenths % 10)) "$result"
@@ -151,8 +154,8 @@ failed=0
 {
   echo "Entries lost at the pixel FIFO, one pixel per sen_pclk (12.5 ns)"
   echo
-  printf '%-16s %-8s %-10s %-26s %-7s %-8s %12s %8s  %s\n' Case "clk (ns)" READ_TILES Shape Repeats Pattern \
-    "Entries sent" Lost Check
+  printf '%-16s %-8s %-10s %-26s %-7s %-8s %12s %8s %6s  %s\n' Case "clk (ns)" READ_TILES Shape Repeats Pattern \
+    "Entries sent" Lost Slots Check
   while read -r name period read_tiles args; do
     id=$name-$period-rt$read_tiles
     log=$out/logs/$id.log
@@ -162,13 +165,14 @@ failed=0
     pattern=$(echo " $args" | sed -n 's/.* +pattern=\([^ ]*\).*/\1/p')
     entries=-
     lost=-
+    slots=-
     check=$result
     case "$result" in
-      pass*) set -- $result; entries=$2; lost=$3; check=pass ;;
+      pass*) set -- $result; entries=$2; lost=$3; slots=$4; check=pass ;;
       *) failed=$((failed + 1)) ;;
     esac
-    printf '%-16s %-8s %-10s %-26s %-7s %-8s %12s %8s  %s\n' "$name" "$period" "$read_tiles" "${shape:-1x1024}" \
-      "${repeats:-1}" "${pattern:-noise}" "$entries" "$lost" "$check"
+    printf '%-16s %-8s %-10s %-26s %-7s %-8s %12s %8s %6s  %s\n' "$name" "$period" "$read_tiles" "${shape:-1x1024}" \
+      "${repeats:-1}" "${pattern:-noise}" "$entries" "$lost" "$slots" "$check"
   done < "$out/runs.txt"
 } > "$out/results.txt"
 
