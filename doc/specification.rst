@@ -216,8 +216,8 @@ is empty, or in the cycle in which the output stage's last transfer is taken.
 The output stage presents the tile's header with its first word, then one word
 per cycle. The tile former starts a tile when no tile is outstanding in the
 compressor, or when one is and the output stage is sure to be empty within
-seven cycles (output_clears), because the new tile's first row reaches the
-compressor six cycles after the start. output_clears is high while the output
+seven cycles (output_clears), because the new tile's first row is written
+into the compressor's tile store six cycles after the start. output_clears is high while the output
 stage is empty, and while at most seven words are left and the ring writer
 has queue room for all of them and a free entry slot for a header not yet
 taken. Tiles then follow each other at 8 cycles a tile, raw tiles included,
