@@ -443,37 +443,36 @@ Results
 -------
 
 On the RTL in Verilator every run passes. In the bench check of the whole
-sign-off run signoff-whole-100-2 (commit 4056813, clk at 10.0 ns) the twelve
+sign-off run signoff-whole-100-3 (commit 4560811, clk at 10.0 ns) the twelve
 runs of the list passed. The times below are each run's own wall time from
 its log in the command's bench folder:
 
 ============= ======== ==================================================
 Run           Time     Result
 ============= ======== ==================================================
-workload      0.4 s    pass, readout_rate_pct 100, sensor_overflows 0
-latency       0.1 s    pass, read_latency_cycles 15
-strips        0.2 s    pass
-tiles         0.2 s    pass
-narrow        0.2 s    pass
-rate          2.7 s    pass, OVERFLOW 0 after every group of frames
+workload      0.8 s    pass, readout_rate_pct 100, sensor_overflows 0
+latency       0.0 s    pass, read_latency_cycles 15
+strips        0.4 s    pass
+tiles         0.4 s    pass
+narrow        0.4 s    pass
+rate          4.5 s    pass, OVERFLOW 0 after every group of frames
 reset_core    0.1 s    pass
 reset_sensor  0.3 s    pass
-reset_ring    0.1 s    pass
-bist          1.2 s    pass, BIST done within 225968 cycles
-evict         1.2 s    pass, 65 requests near the boundary answered, 614
+reset_ring    0.2 s    pass
+bist          1.3 s    pass, BIST done within 225968 cycles
+evict         1.3 s    pass, 59 requests near the boundary answered, 627
                        rejected
-reset_traffic 0.9 s    pass
+reset_traffic 1.2 s    pass
 ============= ======== ==================================================
 
 The first pixel leaves 7 cycles plus one for each stored word after the
 accepting edge, and 6 cycles for a flat tile. Only raw tiles take the 15
 cycles that the specification gives for every tile.
 
-In the four-state simulator every run of the list passed at 11.75 ns and at
-10.0 ns, on the RTL and bench of commit 6642c4e with
-``scripts/bench.sh --four-state``.
-Verilator passed them with seeds 2 to 6 at both periods and at READ_TILES = 4
-and 2 as well.
+In the four-state simulator every run of the list passed at 11.75 ns, on
+the RTL and bench of commit cfd132e with ``scripts/bench.sh --four-state``.
+Verilator passed them at 11.75 and 10.0 ns and at READ_TILES = 4 and 2 on
+the same commit, and with seeds 2 to 6 at both periods on commit 4560811.
 
 The sign-off mutant analysis gave these counts. The bars are 26 of 30 over
 all modules and 14 of 20 in control logic.

@@ -70,3 +70,8 @@ signoff-whole-100-2,2026-12-23,4056813,signoff,0.177,,0.055,0,0,854020,28510,"ma
 handoff-4056813,2026-12-23,4056813,handoff,,,,,,,,"make handoff in the clone of signoff-whole-100-2: 16 views in 17 s, GDS e13fb100... as judged by both whole runs; LEF and constraints equal to those of release 1.1"
 signoff-whole-85-2,2026-12-24,4056813,signoff,1.927,,0.055,0,0,854020,28510,"make signoff (level tbuf) with --record on the build of signoff-whole-100-2: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 1 h 16 min; mutants 27 of 30 and 19 of 20; own checks 7 of 7 at 85 MHz, reset X-check passed; power 82.12 mW; tbuf figures written to runs/signoff.csv"
 ci-cc62eee,2026-12-24,cc62eee,ci,,,,,,,,"HOME=/tmp/emptyhome bash .ci/run from a fresh clone of the commit that records both whole runs of 4056813: 13 of 13 steps in 9 min 6 s"
+flow-c1f0e85,2026-12-24,c1f0e85,route,0.294,,,0,0,,30001,"synthesis through detailed routing of the ring writer mend in the working tree at 10 ns, 3 min; sign-off timing checks alone on that build (timing100-c1f0e85): setup +0.297 ns and hold +0.079 ns at 100 MHz, SIGNOFF PARTIAL with 8 of 8 timing checks passed"
+bench-rate-cfd132e,2026-12-24,cfd132e,bench,,,,0,,,,"bench run rate ending in twelve one-line frames of 1024 noise pixels: OVERFLOW 0 at 11.75 and 10.0 ns, at READ_TILES 4 and 2, and in four states; on the RTL of 0db26ae the same run fails with OVERFLOW 3820 at 11.75 ns and 2085 at 10.0 ns; at 12.5 ns (clk at the frequency of sen_pclk) 10 entries are lost"
+sensor_rate-3,2026-12-24,bb7f8f1,bench,,,,,,,,"tests/cases/sensor_rate/run.sh: 272 runs pass in 102 s; tile former 8T+1 clk cycles a strip of T tiles from its first tile, 8T+4 from an idle close, raw tiles included; losses by frame shape at 11.75 and 10.0 ns as in the specification (Strips and strip buffers)"
+sensor_rate-4,2026-12-24,9e453ab,bench,,,,,,,,"sensor rate cases with the slot count: 276 runs pass in 107 s, loss figures as in sensor_rate-3; at most 4 strips started and not complete at once, with strips of one or two tiles"
+bench-seeds-4560811,2026-12-24,4560811,bench,,,,0,,,,"scripts/bench.sh --seed N at 11.75 and 10.0 ns for seeds 2 to 6: 12 of 12 in each of the ten configurations"
