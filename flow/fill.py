@@ -25,16 +25,20 @@ SEAL_RING_BORDER = 3.0
 # space, rounded up
 BOND_PAD_BORDER = 12.0
 
-# name, GDS layer, first and second tile (width, height), gap between tiles,
-# clearance to drawn shapes on the same layer, whether to fill over SRAMs
+# Metal2 tiles take their origin from each free polygon, with a last pass of
+# 1 um tiles, because on the shared grid the via landings of dense logic left
+# an 800 um window at 22% Metal2 against the kit's minimum of 25%
+# name, GDS layer, tiles (width, height) in the order they are placed, gap
+# between tiles, clearance to drawn shapes on the same layer, whether to fill
+# over SRAMs, tile origin (the cell rows' or each free polygon's own)
 METALS = [
-    ("Metal1", 8, (5.0, 2.0), (2.0, 1.0), 0.6, 0.5, False),
-    ("Metal2", 10, (2.0, 5.0), (1.0, 2.0), 0.6, 0.5, False),
-    ("Metal3", 30, (5.0, 2.0), (2.0, 1.0), 0.6, 0.5, False),
-    ("Metal4", 50, (2.0, 5.0), (1.0, 2.0), 0.6, 0.5, False),
-    ("Metal5", 67, (5.0, 2.0), None, 1.2, 0.5, True),
-    ("TopMetal1", 126, (5.0, 10.0), None, 3.0, 3.5, False),
-    ("TopMetal2", 134, (10.0, 5.0), None, 3.0, 3.5, False),
+    ("Metal1", 8, [(5.0, 2.0), (2.0, 1.0)], 0.6, 0.5, False, "rows"),
+    ("Metal2", 10, [(2.0, 5.0), (1.0, 2.0), (1.0, 1.0)], 0.6, 0.5, False, "polygon"),
+    ("Metal3", 30, [(5.0, 2.0), (2.0, 1.0)], 0.6, 0.5, False, "rows"),
+    ("Metal4", 50, [(2.0, 5.0), (1.0, 2.0)], 0.6, 0.5, False, "rows"),
+    ("Metal5", 67, [(5.0, 2.0)], 1.2, 0.5, True, "rows"),
+    ("TopMetal1", 126, [(5.0, 10.0)], 3.0, 3.5, False, "rows"),
+    ("TopMetal2", 134, [(10.0, 5.0)], 3.0, 3.5, False, "rows"),
 ]
 
 
@@ -58,14 +62,14 @@ def tiles(layout, free, size, gap, origin, pitch_y=None):
     return boxes
 
 
-def fill(layout, top, name, layer, free, first, second, gap, origin, pitch_y=None):
-    """Fill with the first tile, then the gaps it leaves with the second."""
+def fill(layout, top, name, layer, free, sizes, gap, origin, pitch_y=None):
+    """Fill with the first tile, then the gaps left with each smaller one."""
     start = time.time()
     dbu = layout.dbu
-    placed = tiles(layout, free, first, gap, origin, pitch_y)
-    if second:
+    placed = tiles(layout, free, sizes[0], gap, origin, pitch_y)
+    for size in sizes[1:]:
         rest = free - placed.sized(int(round(gap / dbu)))
-        placed += tiles(layout, rest, second, gap, origin)
+        placed += tiles(layout, rest, size, gap, origin)
     top.shapes(layout.layer(layer, FILLER)).insert(placed)
     area = placed.area() * dbu * dbu / 1e6
     print(f"{name}: {placed.count()} tiles, {area:.3f} mm2, {time.time() - start:.0f} s", flush=True)
@@ -132,17 +136,18 @@ def main():
     transistors = drawn(26)
     area -= sized(ring, 1.0) + sized(seal.merged(), SEAL_RING_BORDER)
     beside_srams = area - sized(blocks, SRAM_BORDER)
-    for name, layer, first, second, gap, clearance, over_srams in METALS:
+    for name, layer, sizes, gap, clearance, over_srams, tile_origin in METALS:
         keep_out = sized(drawn(layer) + drawn(layer, NOFILL), clearance)
         if layer in (126, 134):
             keep_out += sized(transistors, 5.0)
         free = (area if over_srams else beside_srams) - keep_out
-        fill(layout, top, name, layer, free, first, second, gap, origin, row if layer == 8 else None)
+        fill(layout, top, name, layer, free, sizes, gap, origin if tile_origin == "rows" else None,
+             row if layer == 8 else None)
 
     # Fill Activ, then GatPoly 1.2 um clear of it, outside every cell
     free = beside_srams - sized(outlines, 1.2) - sized(pads, BOND_PAD_BORDER) - drawn(1, NOFILL)
-    activ = fill(layout, top, "Activ", 1, free, (4.6, 4.6), (1.6, 1.6), 0.6, origin)
-    fill(layout, top, "GatPoly", 5, free - sized(activ, 1.2) - drawn(5, NOFILL), (5.0, 1.4), None, 1.1, origin)
+    activ = fill(layout, top, "Activ", 1, free, [(4.6, 4.6), (1.6, 1.6)], 0.6, origin)
+    fill(layout, top, "GatPoly", 5, free - sized(activ, 1.2) - drawn(5, NOFILL), [(5.0, 1.4)], 1.1, origin)
 
     save = pya.SaveLayoutOptions()
     save.write_context_info = False
