@@ -239,9 +239,11 @@ Routing runs on 8 threads and every other stage on 4.
 the DEF's vias keep their geometry, and replaces each cell's abstract with
 its layout from the kit (cells, pads, bond pad and the three SRAMs). It then
 adds the kit's seal ring and a tile fill of every metal, Activ and GatPoly
-inside the pad ring. The SRAMs get no fill. Activ and GatPoly tiles go only
-where no cell stands, around the core, in the macro halos and in the
-channels.
+inside the seal ring. Only Metal5 is filled over the SRAMs. Activ and GatPoly
+tiles go only where no cell stands, around the core, in the macro halos and
+in the channels. Metal2 tiles take their origin from each free area and end
+with 1 um tiles, so that they fit between the via landings of dense logic,
+and the other layers keep one grid tied to the cell rows.
 
 ``make eco`` repairs the routed design once the first full sign-off has
 run. It reads that run's parasitics from

@@ -105,3 +105,21 @@ The window rules (AFil.g2 and g3, M1Fil.h to M5Fil.k) and the slit rules
 found nothing either. The global figures lie within half a point of the
 own estimate above. This run is the kit's deck, not the sign-off command,
 so it stands in until a whole sign-off run has judged the same GDS.
+
+Metal2 between via landings
+---------------------------
+
+The layout of the ring writer mend failed M2Fil.h in one window of logic
+(signoff-whole-100-3, runs/signoff.rst). Its drawn Metal2 is short via
+landings spread over the rows, and the tiles on the common grid found few
+places 0.5 um clear of all of them. From commit b02e077 the Metal2 tiles take
+their origin from each free polygon, and a last pass places 1 x 1 um tiles,
+the kit's minimum filler width. On the same sealed GDS, summed from 50 um
+tiles into 800 um windows:
+
+======== ========== ============= =============
+Metal2   Die        Window, min   Window, max
+======== ========== ============= =============
+Before   41.1%      22.9%         62.4%
+After    42.6%      30.9%         63.8%
+======== ========== ============= =============
