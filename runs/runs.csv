@@ -77,3 +77,4 @@ sensor_rate-4,2026-12-24,9e453ab,bench,,,,,,,,"sensor rate cases with the slot c
 bench-seeds-4560811,2026-12-24,4560811,bench,,,,0,,,,"scripts/bench.sh --seed N at 11.75 and 10.0 ns for seeds 2 to 6: 12 of 12 in each of the ten configurations"
 signoff-whole-100-3,2026-12-24,4560811,signoff,0.297,,0.079,0,,888700,29967,"make signoff LEVEL=tbuf100 with --record from a fresh clone with the ring writer mend: SIGNOFF FAIL, 28 checks passed, drc failed on M2Fil.h (Metal2 and filler under 25% in the 800 um window centred on (2000, 1200)); 1 h 30 min; mutants 27 of 30 and 19 of 20; power 96.83 mW; own checks not run, since make stopped at the failure; DEF SHA256 e7abe7ea..., GDS bc981b95..."
 fill-b02e077,2026-12-24,b02e077,finish,,,,,,,,"flow/fill.py with Metal2 tiles from each free polygon's origin and a last pass of 1 um tiles, on the sealed GDS of signoff-whole-100-3: Metal2 window minimum 30.9% (22.9% before), die 42.6% (41.1%), window maximum 63.8%, on 50 um tiles summed into 800 um windows; other layers' fill unchanged"
+ci-d506e1a,2026-12-24,d506e1a,ci,,,,,,,,"HOME=/tmp/emptyhome6 bash .ci/run from a fresh clone of the commit with the Metal2 fill and the unit benches of the ring writer mend: 13 of 13 steps in 12 min 14 s, beside the first minutes of signoff-whole-100-4"
