@@ -37,11 +37,12 @@ The core edge lies on a multiple of 3.36 um, the common multiple of the site
 width (0.48 um) and the horizontal track pitch (0.42 um), so rows and tracks
 start in step. The placed chip measured 0.677 mm2 of cells (22,600 cells of
 synthesis plus scan, repair and tie buffers), which gave 50.8% at the freeze.
-The row-per-cycle compressor of commit 4056813 brings the routed layout to
-0.854 mm2 of cells and 52.4%. The floorplan check accepts 52% plus or minus 4
-points. At RTL freeze, take the cell area
-of the placed design, divide macros plus cells by 0.52, and set the die to the
-square root plus twice the core offset.
+The row-per-cycle compressor and the ring writer's word queue bring the
+routed layout of commit b02e077 to 0.889 mm2 of cells and 52.7%
+(signoff-whole-100-4). The floorplan check accepts 52% plus or minus 4
+points. At RTL freeze, take the cell area of the placed design, divide
+macros plus cells by 0.52, and set the die to the square root plus twice the
+core offset.
 
 From the die edge inwards, each side has these margins:
 

@@ -356,8 +356,8 @@ pix_valid, pix_error, req_ready and ring_sdo follow the chain contents during
 the shift and are not judged. req_clk runs at clk / 2. scripts/scan_shift.sh
 runs exactly this shift on the routed netlist, with 0011 and 0101 runs
 followed by a pseudo-random sequence on each chain, in two simulators. In
-the own checks of signoff-whole-100-2 on the routed layout of commit
-4056813, all 8342 flops shifted with 0 wrong bits.
+the own checks of signoff-whole-100-4 on the routed layout of commit
+b02e077, all 8682 flops shifted with 0 wrong bits.
 
 A capture cycle is scan_en low for one clk cycle with test_mode high. The
 shift mode constraints time the capture paths, but no test patterns for

@@ -269,31 +269,33 @@ Main's layout at both grades
 The chip serves the 85 MHz and the 100 MHz grade with one layout. At
 100 MHz the same grid carries more current, because the core and the output
 pads switch more often. The figures below come from the whole runs of commit
-4056813, signoff-whole-85-2 and signoff-whole-100-2, on one build, and the
+b02e077, signoff-whole-85-3 and signoff-whole-100-4, on one build, and the
 project's own checks that ``make signoff`` ran after each, with the workload
 and each macro's march at the grade's period (11.75 ns and 10 ns). The
-sign-off command gave 82.12 mW in the workload window at 85 MHz and
-95.25 mW at 100 MHz.
+sign-off command gave 83.43 mW in the workload window at 85 MHz and
+96.83 mW at 100 MHz.
 
 ============================== ============ ============ ============ ============ ========
 Figure at 1.25 times the peak  85 MHz VDD   85 MHz VSS   100 MHz VDD  100 MHz VSS  Limit
 ============================== ============ ============ ============ ============ ========
-Static drop, sign-off workload 3.36 mV      4.35 mV      3.88 mV      4.99 mV      24 mV
-                               (0.28%)      (0.36%)      (0.32%)      (0.42%)      (2%)
-Static drop, layout tool,      5.24 mV      10.85 mV     6.10 mV      12.75 mV     24 mV
+Static drop, sign-off workload 3.54 mV      4.29 mV      4.09 mV      4.91 mV      24 mV
+                               (0.30%)      (0.36%)      (0.34%)      (0.41%)      (2%)
+Static drop, layout tool,      8.13 mV      15.13 mV     9.48 mV      17.63 mV     24 mV
 workload
-Static drop, layout tool,      6.18 mV      11.61 mV     7.24 mV      13.63 mV     24 mV
-worst BIST march               (bank 3)     (bank 7)     (bank 3)     (bank 7)
+Static drop, layout tool,      8.94 mV      17.00 mV     10.50 mV     20.00 mV     24 mV
+worst BIST march               (bank 1)     (bank 3)     (bank 1)     (bank 3)
 ============================== ============ ============ ============ ============ ========
 
-The worst current density of the sign-off workload is 52.6% of the allowed
-current (70% of the DC limit) at 85 MHz and 61.7% at 100 MHz, both on one
-Metal1 pin of a cell beside bank 1's read registers (VSS at 1112.9, 1580.0);
-every via and strap is below 2% in that workload. Under the marches the
-worst item of the grid is on Metal5 (bank 2): 8.9% at 85 MHz and 10.4% at
-100 MHz. The worst pad current is 13.9 mA at 85 MHz and 16.3 mA at 100 MHz
-(bank 2's march), against the 31 mA a pad for which the grid was sized. The
-100 MHz grade therefore keeps both grid limits.
+The worst current density of the sign-off workload is 60.3% of the allowed
+current (70% of the DC limit) at 85 MHz and 70.9% at 100 MHz, both on
+Metal1 pins of cells that the check takes at the minimum width of 0.16 um
+(VSS at 1087.9, 3031.9); every via and strap is at 8.5% or less
+in that workload. Under the marches the worst item of the grid is on Metal5
+(bank 2): 9.0% at 85 MHz and 10.5% at 100 MHz. The worst pad current is
+14.2 mA at 85 MHz and 16.6 mA at 100 MHz (bank 2's march), against the 31 mA
+a pad for which the grid was sized. The 100 MHz grade therefore keeps both
+grid limits, with 4.0 mV of margin to the static drop limit on VSS under
+bank 3's march.
 
 The layout of release 1.1 (commit 24778e6) drew 83.0 and 95.8 mW, with 30.0%
 and 33.1% of the allowed current at worst (signoff-release-85-1 and

@@ -93,24 +93,24 @@ and each run a few seconds.
    scripts/scan_shift.sh --db build/flow/3_place.odb
    scripts/scan_shift.sh --netlist NETLIST.v --chains CHAINS.txt
 
-On the final layout of commit 4056813 (the own checks of
-signoff-whole-100-2 and signoff-whole-85-2) all 8342 scan flops are in the
+On the final layout of commit b02e077 (the own checks of
+signoff-whole-100-4 and signoff-whole-85-3) all 8682 scan flops are in the
 chains, and every chain shifts without an error in both simulators:
 
 ===== ===== ==============
 Chain Flops Lockup latches
 ===== ===== ==============
-0     1043  11
-1     1043  0
-2     1043  0
-3     1043  0
-4     1043  0
-5     1043  0
-6     1042  0
-7     1042  0
+0     1086  11
+1     1086  0
+2     1085  0
+3     1085  0
+4     1085  0
+5     1085  0
+6     1085  0
+7     1085  0
 ===== ===== ==============
 
-Each chain is checked on 1108 or 1109 output bits, with no error.
+Each chain is checked on 1151 or 1152 output bits, with no error.
 
 ``tests/cases/scan/run.sh`` gives the check two bad inputs. With chain 3
 expected one flop longer than it is, the run reported ``chain 3: 1002 flops,

@@ -528,9 +528,11 @@ The whole runs of the row-per-cycle tile former, signoff-whole-100-2 and
 signoff-whole-85-2 (commit 4056813), also caught 27 of 30 over all modules,
 with the same three survivors (draws 2, 12 and 29), and 19 of 20 in control
 logic. The control survivor was the ring writer loading the strip number at
-every cycle, a register that the ring writer no longer has. On the RTL of
-commit c1f0e85 the analysis leaves the same three draws over all modules, and
-in control logic draw 110, which holds A_REN of the bank 1 macro at 1.
+every cycle, a register that the ring writer no longer has. The whole runs
+of the mended ring writer, signoff-whole-100-4 and signoff-whole-85-3
+(commit b02e077), leave the same three draws over all modules, and in
+control logic draw 110, which holds A_REN of the bank 1 macro at 1: 27 of 30
+and 19 of 20.
 
 One control mutant (the strip writer's idle flag with its line term stuck)
 stalls BIST in its drain. The bist run then takes the aimed start for the

@@ -139,3 +139,38 @@ constraints at 100 MHz; the handoff logs read a worst setup slack of
 +0.212 ns at the slow corner and a worst hold slack of +0.082 ns at the fast
 one, from the platform's extraction. The commit has no release run, so these
 views are not those of a release.
+
+Commit b02e077, the ring writer at one word per clock (run handoff-b02e077)
+---------------------------------------------------------------------------
+
+``make handoff`` with the flow's pinned thread counts in the clone of
+commit b02e077 that signoff-whole-100-4 built, at 04:58 on 2026-12-24,
+beside that run's command. The GDS is the one that the whole runs of this
+commit judged (SHA256 69907e72...). The constraint views and the abstract
+have the same sums as those of 4056813 and release 1.1, since the
+constraints, the pins and the outline did not change.
+
+.. code-block:: text
+
+   69907e724ed9fc0fecd216e297c92d95ca858153b6fa0b7a9c278a143507fff1  tbuf_chip.gds
+   fa8f4624ee47bfc1f57da89395341737c750b050084bfb5932a3411afd91b858  tbuf_chip.lef
+   978ab08a3c89a2c91ca97f5606443e54457d25b619f9bbcba792294ac3737af0  tbuf_chip.v
+   94574d7dd6c0be11131e6a327bb6af7c47295db3b148bf0880fafbb52ce29ff9  tbuf_chip_pg.v
+   efec183fca82a329909448f8d4a115b8e54dfb24393454128239cedd915eca4c  tbuf_chip_slow_1p08V_125C.lib
+   17a18bf909e54aceced27ea374a2fdd29cc73ed2056dbae874eddd3204343f17  tbuf_chip_slow_1p08V_125C.spef
+   3cb05d835f9edd16497df71bd9bc1e62387588f17e24471ae8140bb0dfb019ef  tbuf_chip_typ_1p20V_25C.lib
+   08e78f80ac7cc48a52eb1e526d809213d3d6fc4f3e5694beefdf43ea3e25a3c6  tbuf_chip_typ_1p20V_25C.spef
+   50e2ec626e025b0c10b7935478af158686ff99fd03423f3bf9aa9da9102ea773  tbuf_chip_fast_1p32V_m40C.lib
+   863e8d5ddd6ef20c02212db11353c9541a35aee40011a26b57a0b6b89086816d  tbuf_chip_fast_1p32V_m40C.spef
+   e03ef17732d495d0523c9ed94a1b3638c1368ce324e281cbe248166666078898  tbuf_chip_func.sdc
+   855616aa8f5f028cf82b40dd41c66e115671fe1c4272a1e4d58f8d4504951bf6  tbuf_chip_func_100.sdc
+   daf8a6df9bf10bb616481eef5e9eb86a68d30838058fe1b023978247a7d7e5bf  tbuf_chip_bist.sdc
+   b94d593a3237bbe13799290ea1a658f24799f70ec3c2d870ebc5d926c05c4c12  tbuf_chip_bist_100.sdc
+   5308cf4df3b8d88224da71353b81c412180133ffe3a30ff7a947d1b0b42f153d  tbuf_chip_shift.sdc
+   5308cf4df3b8d88224da71353b81c412180133ffe3a30ff7a947d1b0b42f153d  tbuf_chip_shift_100.sdc
+
+The Liberty and parasitics views carry the functional constraints at
+100 MHz; the handoff logs read a worst setup slack of +0.291 ns at the slow
+corner and a worst hold slack of +0.085 ns at the fast one, from the
+platform's extraction. The commit has no release run, so these views are not
+those of a release.

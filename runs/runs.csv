@@ -78,3 +78,6 @@ bench-seeds-4560811,2026-12-24,4560811,bench,,,,0,,,,"scripts/bench.sh --seed N 
 signoff-whole-100-3,2026-12-24,4560811,signoff,0.297,,0.079,0,,888700,29967,"make signoff LEVEL=tbuf100 with --record from a fresh clone with the ring writer mend: SIGNOFF FAIL, 28 checks passed, drc failed on M2Fil.h (Metal2 and filler under 25% in the 800 um window centred on (2000, 1200)); 1 h 30 min; mutants 27 of 30 and 19 of 20; power 96.83 mW; own checks not run, since make stopped at the failure; DEF SHA256 e7abe7ea..., GDS bc981b95..."
 fill-b02e077,2026-12-24,b02e077,finish,,,,,,,,"flow/fill.py with Metal2 tiles from each free polygon's origin and a last pass of 1 um tiles, on the sealed GDS of signoff-whole-100-3: Metal2 window minimum 30.9% (22.9% before), die 42.6% (41.1%), window maximum 63.8%, on 50 um tiles summed into 800 um windows; other layers' fill unchanged"
 ci-d506e1a,2026-12-24,d506e1a,ci,,,,,,,,"HOME=/tmp/emptyhome6 bash .ci/run from a fresh clone of the commit with the Metal2 fill and the unit benches of the ring writer mend: 13 of 13 steps in 12 min 14 s, beside the first minutes of signoff-whole-100-4"
+handoff-b02e077,2026-12-24,b02e077,handoff,0.291,,0.085,,,,,"make handoff in the clone of signoff-whole-100-4: 16 views in 23 s, GDS 69907e72...; LEF and constraints equal to those of 4056813 and release 1.1"
+signoff-whole-100-4,2026-12-24,b02e077,signoff,0.297,,0.079,0,0,888700,29967,"make signoff LEVEL=tbuf100 with --record from a fresh clone with the ring writer mend and the Metal2 fill from each free polygon: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 1 h 57 min in all; mutants 27 of 30 and 19 of 20; own checks 7 of 7 at 100 MHz, reset X-check passed; power 96.83 mW; DEF SHA256 e7abe7ea..., GDS 69907e72..."
+signoff-whole-85-3,2026-12-24,b02e077,signoff,2.047,,0.079,0,0,888700,29967,"make signoff (level tbuf) with --record on the build of signoff-whole-100-4: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 1 h 31 min; mutants 27 of 30 and 19 of 20; own checks 7 of 7 at 85 MHz, reset X-check passed; power 83.43 mW; memory peak 39,302 MiB; tbuf figures written to runs/signoff.csv"
