@@ -69,6 +69,11 @@ zero. Pixels that arrive while the sensor side or the core is in reset, or
 while BIST drains or marches, are dropped until the next frame start.
 CONTROL.capture is sampled at each frame start. A frame that starts while it
 is 0 is dropped whole, and a frame already being taken is taken whole.
+At the full pixel rate, small and narrow frames need the blanking that the
+Taranaki-TBUF specification (Strips and strip buffers) gives, and frames whose
+height is a multiple of eight need only one cycle of line and frame blanking.
+A pixel, line end or frame end that finds the sensor FIFO full is dropped and
+counts once in OVERFLOW.
 
 Request and pixel ports
 -----------------------

@@ -232,22 +232,46 @@ former is idle. From the close of a strip, the writer takes no FIFO entry
 until the buffer of the strip before it is free. Each strip must therefore
 take about as long to arrive as the tile former needs for the strip before
 it, less the time in which the sensor fills the FIFO, or entries are lost.
+Where the sensor fills the FIFO at one entry per sen_pclk cycle, the writer
+makes up a wait only in its spare cycles, about one clk cycle in 16 at
+85 MHz and one in 5 at 100 MHz, so the waits of each frame must fit in the
+spare cycles of that frame.
 
-Every frame of 8 lines or more meets the rule at both grades, whatever its
-width and the height of its last strip, so the usual sensor formats lose
-nothing at the full rate. Narrow frames of one to five lines meet it only
-when the clk is fast enough for their width. The table gives the entries lost
-at one pixel per 12.5 ns sen_pclk cycle, with one cycle of blanking between
-lines and between frames, in runs of 200 frames of one shape (6 to 20 frames
-of 8 lines or more, and 2 of each sensor format). READ_TILES 2 and 4 lose the
-same. The figures come from run sensor_rate-4 of the sensor rate cases
-(``tests/cases/sensor_rate/run.sh``).
+Every frame whose height is a multiple of 8 lines meets the rule at both
+grades, whatever its width, so the usual sensor formats lose nothing at the
+full rate. A frame of more than 8 lines in another height meets it when its
+lines are at least 12 pixels wide at 85 MHz and at least 3 pixels wide at
+100 MHz. Narrower lines lose entries only where the last strip has one to five
+lines: at 85 MHz in frames of 9 to 73 lines, and at 100 MHz in frames of 9,
+10, 11 and 17 lines. These figures hold over the frames run, which are 9 to 40
+lines of 1 to 1024 pixels and 41 to 128 lines of 1 to 11 pixels. Narrow frames
+of one to five lines meet the rule only when the clk is fast enough for their
+width.
+
+The table gives the entries lost at one pixel per 12.5 ns sen_pclk cycle, with
+one cycle of blanking between lines and between frames. READ_TILES 2 and 4
+lose the same. The frames of one to five lines ran 12 to 200 frames of one
+shape and the sensor formats 2 frames each, in run sensor_rate-6 of the sensor
+rate cases (``tests/cases/sensor_rate/run.sh``). The frames of 8 to 40 lines
+of 1 to 64 pixels ran 60 frames of one shape, of 23 widths from 65 to 1024
+pixels 20 frames, and of 41 to 128 lines of 1 to 11 pixels 60 frames, in run
+sensor_rate_heights-2 of the frame height cases of the same folder.
 
 ============================================== ============== ==============
 Frames (lines x pixels)                        Lost, 85 MHz   Lost, 100 MHz
 ============================================== ============== ==============
 640x480, 1024x768, 1280x720 (1024 pixels kept) none           none
-8x1, 8x640, 8x1024, 9x1024, 12x1024            none           none
+8, 16, 24, 32 or 40 lines of 1 to 1024 pixels  none           none
+9 to 40 lines of 12 to 1024 pixels             none           none
+Other frames of 9 to 128 lines not listed      none           none
+9x1, 9x2, 10x1, 11x1, 17x1                     127 to 192     10 to 72
+9x3 to 9x6, 9x9 to 9x11, 10x2, 10x3            51 to 196      none
+11x2, 12x1, 13x1                               44 to 213      none
+17x2 to 17x4, 18x1, 18x2, 19x1, 20x1           58 to 151      none
+25x1 to 25x3, 26x1, 26x2, 27x1, 28x1           19 to 154      none
+33x1, 33x2, 34x1, 35x1                         49 to 88       none
+41x1, 41x2, 42x1, 43x1, 49x1, 50x1             49 to 85       none
+57x1, 58x1, 65x1, 73x1                         12 to 33       none
 2x5 to 2x1024, 3x5, 3x9, 4x2, 6x1              none           none
 2x3, 2x4, 3x2, 4x1, 5x1                        144 to 389     none
 2x1, 2x2, 3x1                                  451 to 502     300 to 365
@@ -259,11 +283,39 @@ Frames (lines x pixels)                        Lost, 85 MHz   Lost, 100 MHz
 1x1, 1x2, 1x4, 1x9, 1x17                       284 to 751     266 to 396
 ============================================== ============== ==============
 
-A one-line frame of ``W`` pixels arrives in ``W + 1`` sen_pclk cycles, and
-the tile former needs ``8T + 1`` clk cycles for the one before it, which is
-why 1x100 keeps up at 85 MHz and 1x97 and 1x105 do not. Strips of one or two
-tiles need a few cycles more than the rule gives, because each pays the
-handover from the writer to the tile former.
+Each frame of ``H`` lines of ``W`` pixels carries ``H x (W + 1)`` FIFO
+entries, and each frame of 9 lines or more that loses entries ran 60 times. A
+range of widths from 1 to 1024 means the widths run in it, every width to 64
+pixels and 23 from 65 to 1024. Frames of 41 to 128 lines ran at 1 to 11 pixels
+only.
+
+A one-line frame of ``W`` pixels arrives in ``W + 1`` sen_pclk cycles, and the
+tile former needs ``8T + 1`` clk cycles for the one before it, which is why
+1x100 keeps up at 85 MHz and 1x97 and 1x105 do not. Strips of one or two tiles
+need one to two clk cycles more than the rule gives when they fill the FIFO at
+one entry per sen_pclk cycle. The tile former has freed the strip before when
+each one closes, so each pays the handover from the writer to the tile former,
+``8T + 4`` cycles from its close. At 85 MHz, 1x8 frames arrive in 9.6 clk
+cycles against the rule's 9 and lose entries, and keep up with one more cycle
+of frame blanking (10.6 cycles). 1x16 frames arrive in 18.1 cycles against 17
+and keep up with one more cycle (19.1 cycles). With fewer entries than
+sen_pclk cycles in a frame, the FIFO has room for the handover and the rule
+holds: 1x9 frames keep up at 85 MHz with 7 cycles of frame blanking (17.0 clk
+cycles) and lose entries with 6 (16.0), and at 100 MHz keep up with 5 (17.5)
+and lose entries with 4 (16.3) (run sensor_rate-6, cases period_1x1 to
+period_1x16 of 200 frames).
+
+A frame of ``8k + r`` lines of narrow pixels ends with a strip of ``r`` lines
+that closes soon after the 8-line strip before it. From that close the writer
+waits until the 8-line strip's buffer is free, up to ``8T + 4`` cycles after
+that strip's own close. With lines of one or two tiles this wait comes in
+every frame, and entries are lost where it is longer than the spare cycles of
+the frame. In 9x9 frames at 85 MHz, for example, the 8-line strip's buffer is
+free 20 cycles after its close, and the 1-line strip closes 10 or 11 cycles
+after that close and waits 9 or 10 cycles for the buffer, in a frame of 90
+sen_pclk cycles with about 6 spare clk cycles (run sensor_rate-6, case
+noise_9x9). Taller frames have more spare cycles for the same wait, which is
+why no narrow frame of 74 to 128 lines lost entries at 85 MHz.
 
 The rule is not met, and entries are lost, when a strip of a few pixels
 follows a wide one, because the small strip closes long before the wide

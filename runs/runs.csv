@@ -81,3 +81,7 @@ ci-d506e1a,2026-12-24,d506e1a,ci,,,,,,,,"HOME=/tmp/emptyhome6 bash .ci/run from 
 handoff-b02e077,2026-12-24,b02e077,handoff,0.291,,0.085,,,,,"make handoff in the clone of signoff-whole-100-4: 16 views in 23 s, GDS 69907e72...; LEF and constraints equal to those of 4056813 and release 1.1"
 signoff-whole-100-4,2026-12-24,b02e077,signoff,0.297,,0.079,0,0,888700,29967,"make signoff LEVEL=tbuf100 with --record from a fresh clone with the ring writer mend and the Metal2 fill from each free polygon: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 1 h 57 min in all; mutants 27 of 30 and 19 of 20; own checks 7 of 7 at 100 MHz, reset X-check passed; power 96.83 mW; DEF SHA256 e7abe7ea..., GDS 69907e72..."
 signoff-whole-85-3,2026-12-24,b02e077,signoff,2.047,,0.079,0,0,888700,29967,"make signoff (level tbuf) with --record on the build of signoff-whole-100-4: SIGNOFF PASS, 29 checks passed, main and density rules and LVS included; 1 h 31 min; mutants 27 of 30 and 19 of 20; own checks 7 of 7 at 85 MHz, reset X-check passed; power 83.43 mW; memory peak 39,302 MiB; tbuf figures written to runs/signoff.csv"
+sensor_rate_heights-1,2026-12-24,0598232,bench,,,,,,,,"tests/cases/sensor_rate/run.sh with the frame height list before its rows of 41 to 128 lines (8 to 40 lines only): 11484 runs pass in 26 min with 12 jobs; its figures are those of sensor_rate_heights-2 for the same rows"
+sensor_rate-5,2026-12-24,0598232,bench,,,,,,,,"sensor rate cases with the one-line blanking cases and before the noise_9x9 case: 532 runs pass; loss table equal to sensor_rate-4 for the cases of that run"
+sensor_rate_heights-2,2026-12-24,0598232,bench,,,,,,,,"frame height list (heights.txt): 15356 runs pass in 1683 s with 12 jobs; heights that are multiples of 8 lose nothing at any width run; other heights of 9 to 40 lines keep up from 12 pixels at 11.75 ns and 3 at 10.0 ns; narrow lines lose 12 to 213 entries in 60 frames at 11.75 ns up to 73 lines, and 10 to 72 at 10.0 ns in 9, 10, 11 and 17 lines; READ_TILES 2 and 4 the same"
+sensor_rate-6,2026-12-24,0598232,bench,,,,,,,,"sensor rate cases: 536 runs pass in 86 s with 12 jobs; loss table equal to sensor_rate-4 for its cases; 1x8 keeps up at 11.75 ns with 2 cycles of frame blanking, not 1, 1x16 likewise; 1x9 needs 7 at 11.75 ns and 5 at 10.0 ns; 9x9 strip timing: 8-line strip free 20 cycles after its close, 1-line strip waits 9 or 10 cycles"
