@@ -85,3 +85,4 @@ sensor_rate_heights-1,2026-12-24,0598232,bench,,,,,,,,"tests/cases/sensor_rate/r
 sensor_rate-5,2026-12-24,0598232,bench,,,,,,,,"sensor rate cases with the one-line blanking cases and before the noise_9x9 case: 532 runs pass; loss table equal to sensor_rate-4 for the cases of that run"
 sensor_rate_heights-2,2026-12-24,0598232,bench,,,,,,,,"frame height list (heights.txt): 15356 runs pass in 1683 s with 12 jobs; heights that are multiples of 8 lose nothing at any width run; other heights of 9 to 40 lines keep up from 12 pixels at 11.75 ns and 3 at 10.0 ns; narrow lines lose 12 to 213 entries in 60 frames at 11.75 ns up to 73 lines, and 10 to 72 at 10.0 ns in 9, 10, 11 and 17 lines; READ_TILES 2 and 4 the same"
 sensor_rate-6,2026-12-24,0598232,bench,,,,,,,,"sensor rate cases: 536 runs pass in 86 s with 12 jobs; loss table equal to sensor_rate-4 for its cases; 1x8 keeps up at 11.75 ns with 2 cycles of frame blanking, not 1, 1x16 likewise; 1x9 needs 7 at 11.75 ns and 5 at 10.0 ns; 9x9 strip timing: 8-line strip free 20 cycles after its close, 1-line strip waits 9 or 10 cycles"
+ci-4a9e5da,2026-12-24,4a9e5da,ci,,,,,,,,"HOME=/tmp/emptyhome7 bash .ci/run from a fresh clone of the commit with the frame height cases and the corrected sensor rate text: 13 of 13 steps in 10 min 38 s"
